@@ -22,6 +22,16 @@ add_pdn_connect -grid core -layers {M5 M6}
 # MACRO GRIDS
 # The macros' supply pins run along M4, so the M5 straps above them take vias
 # down to M4. The rails stop at the macro halo.
+# A counter macro is 8.36 um wide and draws about 4.4 mW at 1.25 ns, more than
+# one or two straps of the core's 5.4 um pitch carry within the partition's
+# 1.0% drop share. Its own grid puts a pair of M5 straps every 1.08 um across
+# it, joined to its M4 pins and to the core's M6 straps.
+define_pdn_grid -name counters -voltage_domains CORE -macro -cells $counter_macro \
+    -orient {R0 R180 MX MY} -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid counters -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid counters -layers {M4 M5}
+add_pdn_connect -grid counters -layers {M5 M6}
+
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
     -orient {R0 R180 MX MY} -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}

@@ -1,5 +1,6 @@
 set top scx_part
 set macros {fakeram_256x64 fakeregfile_64x64}
+set counter_macro fakeregfile_64x64
 set clock_period 1250
 
 # FLOORPLAN

@@ -105,6 +105,9 @@ puts "macros: fill [$fill_buffer getName], pass [$pass_buffer getName], sorted [
 # PINS
 # The link, configuration, status, clock, reset and scan pins take the north
 # edge from its west corner, the write port the east half of the south edge.
+# Every pin is on M3. The top mirrors u_part1, and the M3 and M5 track grids
+# (offsets 9 and 12 nm, pitches 36 and 48 nm) cannot both stay on track under
+# the mirror, so the partition uses one vertical pin layer.
 set die_width [expr {[[$block getDieArea] xMax] / double($micron)}]
 set north_end [expr {0.45 * $die_width}]
 set south_start [expr {0.5 * $die_width}]
@@ -115,7 +118,7 @@ set south_pins {}
 foreach port [get_ports $pins(south)] { lappend south_pins [get_full_name $port] }
 set_io_pin_constraint -pin_names $north_pins -region top:$die_margin-$north_end
 set_io_pin_constraint -pin_names $south_pins -region bottom:$south_start-$south_end
-place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers M4 -ver_layers M3 -min_distance 2 -min_distance_in_tracks
 
 # COUNTER MACROS
 # A rough global placement with the counter macros free shows where their
