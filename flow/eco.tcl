@@ -1,4 +1,5 @@
-source flow/common.tcl
+# The partition's stages read flow/common.tcl, the top's flow/top_common.tcl.
+source flow/[expr {[info exists ::env(COMMON)] ? $::env(COMMON) : {common}}].tcl
 set round $::env(ECO_ROUND)
 read_db $::env(ECO_DB)
 restrict_cells
@@ -41,7 +42,7 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 remove_fillers
-global_route -start_incremental
+with_blocks_as_cells { global_route -start_incremental }
 repair_timing -setup -setup_margin $setup_margin(route) -max_utilization $max_utilization
 with_hold_buffers { repair_timing -hold -hold_margin $hold_margin(route) -max_utilization $max_utilization }
 

@@ -27,6 +27,21 @@ for cell in layout.each_cell():
 for path in cell_gds.split():
     layout.read(path)
 
+# HARDENED BLOCKS
+# A block's GDS brings its own via cells, whose names can match the top's
+# with other shapes. They are renamed after the block before it is read.
+for path in globals().get("block_gds", "").split():
+    block = pya.Layout()
+    block.read(path)
+    prefix = block.top_cell().name
+    for cell in block.each_cell():
+        if cell.name.startswith("VIA_") or cell.name.startswith("via"):
+            cell.name = f"{prefix}_{cell.name}"
+    renamed = pya.SaveLayoutOptions()
+    copy = f"{gds_file}.{prefix}.gds"
+    block.write(copy, renamed)
+    layout.read(copy)
+
 streamed = pya.Layout()
 streamed.dbu = layout.dbu
 streamed.create_cell(design).copy_tree(top)
