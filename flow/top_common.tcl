@@ -7,6 +7,22 @@ file mkdir $out/reports
 
 set clock_period 1250
 set buffer_macro fakeregfile_128x64
+set macros [list scx_part $buffer_macro]
+set scan_enable scan_en
+
+# CLOCK TREE
+# Sign-off holds the port registers to 5% of the period or 30 ps of the mean
+# register arrival. The tree keeps to the tighter figure.
+set port_skew_window 30
+
+# ROUTING
+# Global routing keeps this share of every layer's tracks for the detailed
+# router, as at the partition.
+set routing_adjustment 0.25
+set routed_over scx_part
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set flow_sdc constraints/scx_top_flow.sdc
 
 # GRID PLAN
 # The floorplan keeps the channel 2 pins off the M7 columns, and the grid
@@ -29,7 +45,8 @@ set bump_origin(VSS) {40.0 42.0}
 # The partition brings a view for each corner. The beat buffer macros have
 # only a typical view, which both corners read under the SDC's wider derate.
 # The RVT buffers are read only as the SDC's port drivers.
-define_corners slow fast
+set corners {slow fast}
+define_corners {*}$corners
 foreach corner {slow fast} {
     foreach lib $libs($corner) { read_liberty -corner $corner $lib }
     read_liberty -corner $corner $macro_dir(lib)/$buffer_macro.lib
@@ -66,14 +83,4 @@ proc set_wire_estimates {} {
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
-# CONSTRAINTS
-# A pattern that matches nothing is only a warning in OpenSTA, so the stage
-# stops on any warning while the SDC is read.
-proc read_constraints {sdc} {
-    utl::teeStringBegin
-    set failed [catch { uplevel #0 [list read_sdc $sdc] } message]
-    set report [utl::teeStringEnd]
-    if {$failed} { error "$sdc: $message" }
-    set warnings [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $report]
-    if {[llength $warnings]} { error "$sdc: [llength $warnings] warnings, the first: [lindex $warnings 0]" }
-}
+source flow/procs.tcl

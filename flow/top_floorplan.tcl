@@ -128,12 +128,13 @@ foreach width $channels {
 if {$part2_east > $notch_x} { error "u_part2 reaches into the notch" }
 
 # BEAT BUFFER MACROS
-# The NW slot holds the top's own logic. The four macros stand in a stack
-# against its west edge, turned so that their pins face south. Each lane's
-# stream pins enter the channel under its macro, where the lane's ingress and
-# read registers sit, and the data runs east from there to the crossbar in
-# the slot's south-east corner. Lane 0, the oldest, is lowest, nearest the
-# crossbar.
+# The NW slot holds the top's own logic. The four macros stand in two
+# columns of two against its west edge, mirrored so that their pins, on the
+# master's west edge, face east into the slot on M4 tracks. Turned macros
+# left their pins without an access point for the router. Each lane's stream
+# pins enter level with its macro, and the data runs east from there to the
+# crossbar in the slot's south-east corner. Lanes 0 and 1, the oldest, are
+# lowest, nearest the crossbar, and the even lanes take the east column.
 set lane_macros {}
 foreach inst [instances_of $buffer_macro] {
     if {![regexp {g_lane\\?\[(\d)\\?\]} [$inst getName] -> lane]} { error "[$inst getName] names no lane" }
@@ -141,34 +142,33 @@ foreach inst [instances_of $buffer_macro] {
 }
 set lane_macros [lmap entry [lsort -integer -index 0 $lane_macros] { lindex $entry 1 }]
 if {[llength $lane_macros] != 4} { error "expected four $buffer_macro" }
-set macro_width [um [[[lindex $lane_macros 0] getMaster] getHeight]]
-set macro_height [um [[[lindex $lane_macros 0] getMaster] getWidth]]
+set macro_width [um [[[lindex $lane_macros 0] getMaster] getWidth]]
+set macro_height [um [[[lindex $lane_macros 0] getMaster] getHeight]]
+set edge_channel 6.0
 set lane_channel 12.0
-set lane_pitch [expr {$macro_height + $lane_channel}]
-set stack_x [expr {0.024 + 0.048 * round((1.0 - 0.024) / 0.048)}]
+set column_channel 16.0
 set stack_top [expr {$die_height - 1.0}]
-set stack_bottom [expr {$stack_top - 4 * $lane_pitch}]
+set stack_bottom [expr {$stack_top - 2 * $macro_height - $lane_channel}]
 for {set lane 0} {$lane < 4} {incr lane} {
     set inst [lindex $lane_macros $lane]
-    set y [expr {0.048 * round(($stack_bottom + $lane * $lane_pitch + $lane_channel) / 0.048)}]
-
-    # place_macro snaps no turned macro, so its origin is set here, with the
-    # pins on M5 tracks and on an M4 track.
-    $inst setOrient R90
-    $inst setLocation [expr {round($stack_x * $micron)}] [expr {round($y * $micron)}]
+    set column [expr {1 - $lane % 2}]
+    set row [expr {$lane / 2}]
+    set x [snap [expr {$edge_channel + $column * ($macro_width + $column_channel)}] 0.054]
+    set y [expr {0.048 * round(($stack_bottom + $row * ($macro_height + $lane_channel)) / 0.048)}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
     $inst setPlacementStatus FIRM
     set pin_box [[$inst findITerm wclk] getBBox]
-    set pin_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-    if {abs(fmod($pin_x - 0.012, 0.048)) > 1e-6 && abs(fmod($pin_x - 0.012, 0.048) - 0.048) > 1e-6} {
-        error "[$inst getName] pins are off the M5 tracks ($pin_x um)"
+    set pin_y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    if {abs(fmod($pin_y - 0.012, 0.048)) > 1e-6 && abs(fmod($pin_y - 0.012, 0.048) - 0.048) > 1e-6} {
+        error "[$inst getName] pins are off the M4 tracks ($pin_y um)"
     }
     lassign [box_of [$inst getName]] x0 y0 x1 y1
-    if {abs($y0 - [um [$pin_box yMin]]) > 1e-6} { error "[$inst getName] pins do not face south" }
-    set lane_pins($lane) [expr {$y0 - $lane_channel / 2}]
+    if {abs($x1 - [um [$pin_box xMax]]) > 1e-6} { error "[$inst getName] pins do not face east" }
+    set lane_pins($lane) [expr {$y0 + ($lane % 2 ? 0.25 : 0.75) * $macro_height}]
 
     # Hold buffers for the macro inputs go next to the pins, so placement
     # leaves half of a strip there free.
-    create_blockage -region [list $x0 [expr {$y0 - 4.0}] $x1 $y0] -max_density 50
+    create_blockage -region [list $x1 $y0 [expr {$x1 + 4.0}] $y1] -max_density 50
 }
 
 # ROWS AND TAPS

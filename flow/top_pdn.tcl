@@ -50,13 +50,15 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells scx_part
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # BEAT BUFFER MACROS
-# The turned macros' supply bars run north-south on M4, along the columns, so
-# M6 straps cross them and reach up to the columns. Over a macro the columns
+# The macros' supply bars run east-west on M4. M5 straps cross them, M6
+# straps cross those and reach up to the columns. Over a macro the columns
 # belong to this grid, which must join them to M8 itself. Its halo stays
 # inside the rows' halo, so that the rails along the cut rows keep their vias.
 define_pdn_grid -name buffers -voltage_domains CORE -macro -cells $buffer_macro -halo {0.54 0.54 0.54 0.54}
+add_pdn_stripe -grid buffers -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_stripe -grid buffers -layer M6 -width 0.288 -spacing 0.96 -pitch 2.496 -offset 0.5
-add_pdn_connect -grid buffers -layers {M4 M6}
+add_pdn_connect -grid buffers -layers {M4 M5}
+add_pdn_connect -grid buffers -layers {M5 M6}
 add_pdn_connect -grid buffers -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid buffers -layers {M7 M8}
 

@@ -62,3 +62,30 @@ proc report_drop {stage part_power_mw} {
     }
     close $fd
 }
+
+# PARTITION CLOCKS
+# The clock's arrival at each partition's clock pin, and at the partition's
+# registers: the pin's arrival and the view's max_clock_tree_path. Sign-off's
+# own clock figures count only the top's registers.
+proc report_partition_clocks {stage} {
+    global out
+    set block [ord::get_db_block]
+    set fd [open $out/reports/${stage}_clock.txt a]
+    foreach corner {slow fast} {
+        set lib [open $::env(PART_LIB_[string toupper $corner])]
+        set text [read $lib]
+        close $lib
+        if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> insertion]} {
+            error "the $corner view of the partition has no max_clock_tree_path"
+        }
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne "scx_part"} continue
+            set pin [get_pins [$inst getName]/clk]
+            set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+            if {![dict exists $arrival clk $corner]} { error "no clock arrives at [$inst getName]/clk" }
+            set at [expr {1e12 * [dict get $arrival clk $corner]}]
+            puts $fd "partition_clock_ps_$corner [$inst getName] pin [format %.1f $at] registers [format %.1f [expr {$at + $insertion}]]"
+        }
+    }
+    close $fd
+}

@@ -20,9 +20,9 @@ TOP_RTL := $(shell if [ -f design.json ]; then python3 -c 'import json,sys; prin
 # Each stage's stamp hashes its scripts and the database or netlist that it
 # starts from, so a stage reruns only when the content of an input changes.
 # The earlier stage is built first, as an order-only prerequisite of the stamp.
-TOP_ENV := BUILD_DIR=build THREADS=$(TOP_THREADS) RTL_FILES="$(TOP_RTL)" PART_LEF=$(TOP_PART_LEF) \
+TOP_ENV := BUILD_DIR=build THREADS=$(TOP_THREADS) RTL_FILES="$(TOP_RTL)" PART_LEF=$(TOP_PART_LEF) PART_GDS=$(PART_DIR)/6_final.gds \
 	PART_LIB_SLOW=$(TOP_PART_SLOW) PART_LIB_FAST=$(TOP_PART_FAST)
-TOP_COMMON := flow/top_common.tcl tech/margins.tcl $(TOP_PART_VIEWS)
+TOP_COMMON := flow/top_common.tcl flow/procs.tcl tech/margins.tcl $(TOP_PART_VIEWS)
 TOP_SDC := constraints/$(TOP)_flow.sdc constraints/$(TOP)_func.sdc constraints/$(TOP)_crossings.sdc
 
 define top_stage
@@ -36,7 +36,7 @@ define top_stage
 	echo "$(1): done in $$(cat $(TOP_DIR)/logs/$(1).seconds) s"
 endef
 
-.PHONY: top-synth top-scan top-floorplan top-pdn top-place
+.PHONY: top-synth top-scan top-floorplan top-pdn top-place top-cts top-groute top-droute top-eco top-final top-picture
 
 # SYNTHESIS
 # The partition is a black box from its slow view, and the top's own logic is
@@ -89,3 +89,81 @@ $(TOP_DIR)/stamps/place: FORCE | $(TOP_DIR)/4_pdn.odb
 $(TOP_DIR)/5_place.odb: $(TOP_DIR)/stamps/place
 	$(call top_stage,place,$(OPENROAD) flow/top_place.tcl)
 	@cat $(TOP_DIR)/reports/place.txt
+
+# CLOCK TREE
+top-cts: $(TOP_DIR)/5_2_cts.odb
+
+$(TOP_DIR)/stamps/cts: FORCE | $(TOP_DIR)/5_place.odb
+	$(call stamp,flow/top_cts.tcl flow/top_report.tcl flow/report.tcl $(TOP_SDC) $(TOP_COMMON) $(TOP_DIR)/5_place.odb)
+
+$(TOP_DIR)/5_2_cts.odb: $(TOP_DIR)/stamps/cts
+	$(call top_stage,cts,$(OPENROAD) flow/top_cts.tcl)
+	@cat $(TOP_DIR)/reports/cts.txt
+	@grep -E "^(clock_|port_|partition_|pclk_clock)" $(TOP_DIR)/reports/cts_clock.txt
+
+# GLOBAL ROUTE
+top-groute: $(TOP_DIR)/5_3_grt.odb
+
+$(TOP_DIR)/stamps/groute: FORCE | $(TOP_DIR)/5_2_cts.odb
+	$(call stamp,flow/top_groute.tcl flow/top_report.tcl flow/report.tcl $(TOP_SDC) $(TOP_COMMON) $(TOP_DIR)/5_2_cts.odb)
+
+$(TOP_DIR)/5_3_grt.odb: $(TOP_DIR)/stamps/groute
+	$(call top_stage,global_route,$(OPENROAD) flow/top_groute.tcl)
+	@cat $(TOP_DIR)/reports/grt.txt
+
+# DETAILED ROUTE
+# The stage refuses to start on global-route overflow or a setup miss.
+top-droute: $(TOP_DIR)/5_4_route.odb
+
+$(TOP_DIR)/stamps/droute: FORCE | $(TOP_DIR)/5_3_grt.odb
+	$(call stamp,flow/top_droute.tcl flow/top_report.tcl flow/report.tcl $(TOP_SDC) $(TOP_COMMON) $(TOP_DIR)/5_3_grt.odb)
+
+$(TOP_DIR)/5_4_route.odb: $(TOP_DIR)/stamps/droute
+	$(call top_stage,detail_route,$(OPENROAD) flow/top_droute.tcl)
+	@cat $(TOP_DIR)/reports/route.txt
+
+# ECO
+# The partition's ECO script, on the top's common settings.
+top-eco: $(TOP_DIR)/5_5_eco.odb
+
+$(TOP_DIR)/stamps/eco: FORCE | $(TOP_DIR)/5_4_route.odb
+	$(call stamp,flow/eco.tcl flow/report.tcl $(TOP_SDC) $(TOP_COMMON) $(TOP_DIR)/5_4_route.odb)
+
+$(TOP_DIR)/5_5_eco.odb: $(TOP_DIR)/stamps/eco
+	@mkdir -p $(TOP_DIR)/logs
+	@echo "eco: $(TOP)"
+	@start=$$(date +%s); input=$(TOP_DIR)/5_4_route; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+		if ! $(TOP_ENV) COMMON=top_common ECO_ROUND=$$round ECO_DB=$$input.odb ECO_SPEF=$$input.spef \
+			ECO_OUT=$(TOP_DIR)/5_5_eco_$$round.odb ECO_OUT_SPEF=$(TOP_DIR)/5_5_eco_$$round.spef \
+			$(OPENROAD) flow/eco.tcl > $(TOP_DIR)/logs/eco_$$round.log 2>&1; then \
+			tail -n 30 $(TOP_DIR)/logs/eco_$$round.log; exit 1; \
+		fi; \
+		input=$(TOP_DIR)/5_5_eco_$$round; \
+		if grep -q "^round $$round clean" $(TOP_DIR)/reports/eco.txt; then break; fi; \
+	done; \
+	cp $$input.spef $(TOP_DIR)/5_5_eco.spef; \
+	cp $$input.odb $(TOP_DIR)/5_5_eco.odb; \
+	echo "$$(( $$(date +%s) - start ))" > $(TOP_DIR)/logs/eco.seconds; \
+	echo "eco: done in $$(cat $(TOP_DIR)/logs/eco.seconds) s"
+	@cat $(TOP_DIR)/reports/eco.txt
+
+# FINISH
+# Fill, final checks, the database, netlist, parasitics and the GDS with the
+# partitions' layouts merged in.
+top-final: $(TOP_DIR)/6_final.odb
+
+$(TOP_DIR)/stamps/final: FORCE | $(TOP_DIR)/5_5_eco.odb $(PART_DIR)/6_final.gds
+	$(call stamp,flow/top_finish.tcl flow/stream_gds.py flow/top_report.tcl flow/report.tcl $(TOP_SDC) $(TOP_COMMON) \
+		$(TOP_DIR)/5_5_eco.odb $(PART_DIR)/6_final.gds)
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/stamps/final
+	$(call top_stage,finish,$(OPENROAD) flow/top_finish.tcl)
+	@cat $(TOP_DIR)/reports/final.txt
+
+$(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.v: $(TOP_DIR)/6_final.odb
+
+# LAYOUT PICTURE
+top-picture: $(TOP_DIR)/6_final.gds
+	klayout -zz -rd gds=$(TOP_DIR)/6_final.gds -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+		-rd png=runs/$(TOP)_layout.png -r flow/layout_picture.py
