@@ -14,6 +14,7 @@ part_place_01   scx_part  placement    0 (+54.8)  0          -13.1      n/a     
 part_cts_01     scx_part  clock tree   0 (+10.4)  0          0 (+14.1)  n/a      n/a        2,874.5
 part_route_01   scx_part  routed       0 (+23.2)  0          0 (+10.1)  0        0          2,874.5
 part_signoff_01 scx_part  sign-off     0 (+27.4)  0          0 (+10.1)  0        0 [2]_     2,874.5
+part_signoff_03 scx_part  sign-off     0 (+34.2)  0          0 (+8.1)   0        0 [2]_     2,904.4
 top_place_01    scx_top   placement    0 (+225.4) 0          -8.2       n/a      n/a        3,328
 =============== ========= ============ ========== ========== ========== ======== ========== ==========
 

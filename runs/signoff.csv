@@ -1,14 +1,14 @@
 name,figure,value
 scx_part,bench_batch_cycles,865
-scx_part,cell_area_um2,2874.53
+scx_part,cell_area_um2,2904.42
 scx_part,core_area_um2,9105.38
 scx_part,die_area_um2,9950.79
 scx_part,excepted_endpoints,0
 scx_part,exceptions,2
-scx_part,hold_slack_ns,0.010147
+scx_part,hold_slack_ns,0.008067
 scx_part,period_ns,1.25
-scx_part,power_mw,26.303
-scx_part,setup_slack_ns,0.027432
+scx_part,power_mw,26.2889
+scx_part,setup_slack_ns,0.034202
 scx_part,synth_cells,11964
 scx_part,timed_endpoints,19412
-scx_part,wire_length_um,95084.8
+scx_part,wire_length_um,98723
