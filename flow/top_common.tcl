@@ -17,8 +17,9 @@ set port_skew_window 30
 
 # ROUTING
 # Global routing keeps this share of every layer's tracks for the detailed
-# router, as at the partition.
-set routing_adjustment 0.25
+# router. At 0.25, as in the partition, a few edges of the row channel stayed
+# over capacity where channel 2's wires turn toward u_part2's pins.
+set routing_adjustment 0.20
 set routed_over scx_part
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
