@@ -9,3 +9,5 @@ help:
 	@echo "make model       protocol and pipeline models (outside CI)"
 	@echo "make part-place  partition through placement"
 	@echo "make top-place   top through placement"
+	@echo "make top-final   top to a routed database and GDS"
+	@echo "make signoff     both levels to GDS, sign-off on each, and the own checks"

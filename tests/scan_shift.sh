@@ -38,11 +38,13 @@ mkdir -p "$build"
 start=$(date +%s)
 
 # INPUTS
-# The chains are stitched at global placement, so the placed database is read.
+# The chains are stitched at global placement, so the placed database is read,
+# or with SCAN_STAGE=6_final the final one.
 platform=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7
-database=build/$level/5_place.odb
+stage=${SCAN_STAGE:-5_place}
+database=build/$level/$stage.odb
 report=build/$level/reports/scan_chains.txt
-part_database=build/scx_part/5_place.odb
+part_database=build/scx_part/$stage.odb
 part_report=build/scx_part/reports/scan_chains.txt
 for file in "$database" "$report" "$part_database" "$part_report"; do
   [ -f "$file" ] || cannot_run "no $file"
@@ -73,10 +75,13 @@ if [ "${case_file##*.}" = tcl ]; then
 elif [ -n "$case_file" ] && [ "${case_file##*.}" != awk ]; then
   usage
 fi
+# The final databases hold fill, taps and decap, which carry no logic.
+remove_physical="set physical {}; foreach lib [[ord::get_db] getLibs] { foreach master [\$lib getMasters] { if {![\$master isBlock] && [\$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} { lappend physical [\$master getName] } } }"
 cat > "$build/write_netlist.tcl" <<EOF
 read_db $database
 $tcl_case
-write_verilog $build/$level.v
+$remove_physical
+write_verilog -remove_cells \$physical $build/$level.v
 EOF
 openroad -no_init -no_splash -exit "$build/write_netlist.tcl" > "$build/write_netlist.log" 2>&1 \
   || cannot_run "write_verilog failed (log $build/write_netlist.log)"
@@ -84,7 +89,8 @@ netlists="$build/$level.v"
 if [ "$level" = scx_top ]; then
   cat > "$build/write_part.tcl" <<EOF
 read_db $part_database
-write_verilog $build/scx_part.v
+$remove_physical
+write_verilog -remove_cells \$physical $build/scx_part.v
 EOF
   openroad -no_init -no_splash -exit "$build/write_part.tcl" > "$build/write_part.log" 2>&1 \
     || cannot_run "write_verilog of the partition failed (log $build/write_part.log)"

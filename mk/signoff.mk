@@ -1,0 +1,51 @@
+# SIGN-OFF
+# Both levels from the checkout to GDS, the sign-off command on each, and the
+# project's own checks on the final layouts. The command's verdict decides;
+# a level that fails stops the run, an open one goes on.
+SIGNOFF_RUN_JOBS ?= 6
+
+.PHONY: signoff signoff-part signoff-top check-flat check-layout check-scan-final
+
+signoff: signoff-part signoff-top check-flat check-layout check-scan-final check-reset check-scan correlate correlate-faults
+
+signoff-part: $(PART_DIR)/6_final.gds $(PART_VIEWS)
+	signoff run signoff/scx_part.toml -j $(SIGNOFF_RUN_JOBS)
+
+signoff-top: signoff-part $(TOP_DIR)/6_final.gds
+	signoff run signoff/scx_top.toml -j $(SIGNOFF_RUN_JOBS)
+
+# FLAT TIMING
+# Both netlists linked, the top's parasitics and the partition's for each
+# copy, in both modes. A clock with 440 ps of setup uncertainty must fail.
+check-flat: $(TOP_DIR)/6_final.spef $(PART_DIR)/6_final.spef
+	@tests/flat_timing.sh func
+	@tests/flat_timing.sh shift
+	@status=0; tests/flat_timing.sh func tests/cases/flat_timing_late_capture.sdc > $(CHECKS_DIR)/flat_fault.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then cat $(CHECKS_DIR)/flat_fault.log; echo "flat timing did not fail on the planted fault"; exit 1; fi; \
+	echo "flat timing: fails on the planted fault ($$(head -n 1 $(CHECKS_DIR)/flat_fault.log))"
+
+# LAYOUT TARGETS
+# Utilization, the SLVT share, the cell and clock cell lists, and the clock
+# trees' latency and skew, on each level's final layout. Two planted faults
+# must fail: a third of the cells in SLVT, and a plain buffer on a clock net.
+LAYOUT_CHECK = CHECK_LEVEL=$(1) CHECK_REPORT=$(CHECKS_DIR)/layout/$(1)$(if $(2),_$(2)).txt $(if $(2),CHECK_FAULT=$(2)) \
+	DESIGN=$(1) BUILD_DIR=build THREADS=4 $(TOP_ENV_PATHS) $(OPENROAD) tests/check_layout.tcl > $(CHECKS_DIR)/layout/$(1)$(if $(2),_$(2)).log 2>&1
+TOP_ENV_PATHS = PART_LEF=$(TOP_PART_LEF) PART_LIB_SLOW=$(TOP_PART_SLOW) PART_LIB_FAST=$(TOP_PART_FAST) PART_GDS=$(PART_DIR)/6_final.gds
+
+check-layout: $(TOP_DIR)/6_final.spef $(PART_DIR)/6_final.spef
+	@mkdir -p $(CHECKS_DIR)/layout
+	@for level in $(PART) $(TOP); do \
+		$(call LAYOUT_CHECK,$$level) ; \
+		grep -q "^check_layout: PASS" $(CHECKS_DIR)/layout/$$level.log || { tail -n 5 $(CHECKS_DIR)/layout/$$level.log; exit 1; }; \
+		grep "^check_layout: " $(CHECKS_DIR)/layout/$$level.log; \
+	done
+	@for fault in slvt clock_cell; do \
+		$(call LAYOUT_CHECK,$(PART),$$fault) ; \
+		grep -q "^check_layout: FAIL" $(CHECKS_DIR)/layout/$(PART)_$$fault.log || { tail -n 5 $(CHECKS_DIR)/layout/$(PART)_$$fault.log; echo "check_layout did not fail on $$fault"; exit 1; }; \
+		echo "check_layout: fails on $$fault"; \
+	done
+
+# SCAN SHIFT ON THE FINAL LAYOUTS
+check-scan-final: $(TOP_DIR)/6_final.odb $(PART_DIR)/6_final.odb
+	@SCAN_STAGE=6_final tests/scan_shift.sh scx_part
+	@SCAN_STAGE=6_final tests/scan_shift.sh scx_top

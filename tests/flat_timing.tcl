@@ -1,0 +1,100 @@
+# Run by sta from the project's root. The environment names the mode, the
+# report and an optional extra SDC, read last, which the fault case uses.
+set mode $::env(FLAT_MODE)
+set report $::env(FLAT_REPORT)
+source build/tech/tech.tcl
+
+# LIBRARIES
+# The partition is linked from its routed netlist, not from its views, so
+# every path runs through the partition's own cells and wires.
+set corners {slow fast}
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib [concat $libs($corner) $driver_libs($corner)] { read_liberty -corner $corner $lib }
+    foreach macro {fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64} {
+        read_liberty -corner $corner $macro_dir(lib)/$macro.lib
+    }
+}
+read_verilog build/scx_part/6_final.v
+read_verilog build/scx_top/6_final.v
+link_design scx_top
+
+# PARASITICS
+# The top's extraction, and the partition's for each of its four copies.
+set copies {u_part0 u_part1 u_part2 u_part3}
+foreach corner $corners {
+    read_spef -corner $corner build/scx_top/6_final.spef
+    foreach copy $copies { read_spef -corner $corner -path $copy build/scx_part/6_final.spef }
+}
+
+# CONSTRAINTS
+# The top's SDC for the mode, with the clock tree built. The partition's
+# macros have only a typical view and take the partition SDC's wider derate.
+set ::clock_tree_built 1
+read_sdc constraints/scx_top_$mode.sdc
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
+if {[info exists ::env(FLAT_EXTRA_SDC)]} { read_sdc $::env(FLAT_EXTRA_SDC) }
+set_propagated_clock [all_clocks]
+
+# PATH CLASSES
+# Each endpoint's worst path is put in one class by where it starts and ends:
+# inside the top, inside one partition, across the boundary, or at a
+# write-port pin of the top.
+proc place_of {pin} {
+    set name [get_full_name $pin]
+    if {[regexp {^(u_part\d)/} $name -> copy]} { return $copy }
+    return top
+}
+
+proc path_class {path_end} {
+    set start [[[$path_end path] start_path] pin]
+    set end [$path_end pin]
+    foreach pin [list $start $end] {
+        if {[$pin is_top_level_port] && [string match m*_axi_* [get_full_name $pin]]} { return write_port }
+    }
+    set from [place_of $start]
+    set to [place_of $end]
+    if {$from eq "top" && $to eq "top"} { return top }
+    if {$from eq $to} { return partition }
+    return crossing
+}
+
+set fd [open $report w]
+puts $fd "mode $mode"
+set failures {}
+foreach {corner check name} {slow max setup fast min hold} {
+    set worst {}
+    set count 0
+    foreach path_end [sta::find_timing_paths -path_delay $check -group_path_count 200000 -endpoint_path_count 1 \
+                          -sort_by_slack -scenes $corner] {
+        incr count
+        set class [path_class $path_end]
+        set slack [expr {1e12 * [$path_end slack]}]
+        if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
+            dict set worst $class [list $slack [get_full_name [[[$path_end path] start_path] pin]] [get_full_name [$path_end pin]]]
+        }
+    }
+    if {!$count} { error "no $name paths at $corner" }
+    puts $fd "${name}_endpoints_$corner $count"
+    foreach class {top partition crossing write_port} {
+        if {![dict exists $worst $class]} {
+            puts $fd "${name}_slack_ps_${corner}_$class none"
+            continue
+        }
+        lassign [dict get $worst $class] slack start end
+        puts $fd "${name}_slack_ps_${corner}_$class [format %.1f $slack] $start $end"
+        if {$slack < 0} { lappend failures "$name at $corner, $class: [format %.1f $slack] ps to $end" }
+    }
+}
+report_checks -path_delay max -scenes slow -format full_clock_expanded > [file rootname $report]_setup.rpt
+report_checks -path_delay min -scenes fast -format full_clock_expanded > [file rootname $report]_hold.rpt
+puts $fd "failures [llength $failures]"
+foreach failure $failures { puts $fd "fail $failure" }
+close $fd
+if {[llength $failures]} {
+    puts "flat timing: FAIL ($mode) [lindex $failures 0]"
+    exit 1
+}
+puts "flat timing: PASS ($mode)"
+exit 0
