@@ -17,6 +17,7 @@ restrict_cells
 set_wire_estimates
 set ::clock_tree_built 1
 read_constraints constraints/scx_top_flow.sdc
+set micron [[ord::get_db_block] getDbUnitsPerMicron]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # FILL

@@ -5,6 +5,7 @@ set_wire_estimates
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
 
 # FILL
 # Any gap that the ECO left is closed here, so that every row is filled.

@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 read_constraints constraints/scx_top_flow.sdc
 
 set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
 
 # LAYERS
 set_routing_layers -signal M2-M7 -clock M4-M7
