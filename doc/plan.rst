@@ -244,7 +244,11 @@ SE, under the notch      ``u_part3``             R0
 
 The top logic sits in the north-west slot. The stream and APB pins are on its
 west edge, the beat-buffer macros next to them, and the crossbar toward its
-south-east corner, near the row channel. Channels between partitions are
+south-east corner, near the row channel. The four beat-buffer macros stand in
+two columns of two, 6 um from the west edge and 16 um apart, mirrored so that
+their M4 pins face east into the slot. The kit's macro pins are 24 nm squares
+48 nm apart, which leave no room for a via between them unless they are
+reached along M4. Channels between partitions are
 10 um and never over 12 um. The links to ``u_part1`` and ``u_part3`` run east
 in the row channel, so they carry one more register stage.
 
@@ -327,6 +331,41 @@ Threshold voltages
 ~~~~~~~~~~~~~~~~~~
 
 SLVT is capped at 32% of the cells at each level. LVT is unrestricted.
+
+Clock trees
+~~~~~~~~~~~
+
+The partition's tree is built inside the partition and carries 246 ps of
+latency at SS to its registers. Its views give the top's tree builder that
+insertion delay, so at the top each partition's clock pin is driven about
+250 ps before the top's own registers, and the partition's registers land
+near the top's register mean. The top's tree then runs to about 575 ps at SS.
+Gated branches that the tree builder leaves early are brought to the free
+registers' mean by buffers ahead of their gates. The beat-buffer macros' clock
+pins are taken off the net while the tree is built and hung on the register
+tree after, with a buffer of their own. ``pclk`` gets its own small tree.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``840860a``. The partition rectangle and the top
+outline follow from the synthesized and scan-inserted partition at 53%
+starting utilization:
+
+========================== =====================================================
+item                       frozen value
+========================== =====================================================
+partition cells and macros 4,847 um2 after scan insertion
+partition core             102.816 x 88.560 um (53.2% starting utilization)
+partition rectangle        107.136 x 92.880 um, 2.16 um margins
+top bounding box           366.768 x 203.760 um (1.8:1)
+top notch                  x from 238.356 um, y from 112.068 um
+top die area               62,958 um2
+channels                   9.954, 10.026 and 10.000 um
+========================== =====================================================
+
+After freeze every RTL change names the report, review finding or failing
+test that calls for it.
 
 Flow
 ----

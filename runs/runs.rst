@@ -16,6 +16,9 @@ part_route_01   scx_part  routed       0 (+23.2)  0          0 (+10.1)  0       
 part_signoff_01 scx_part  sign-off     0 (+27.4)  0          0 (+10.1)  0        0 [2]_     2,874.5
 part_signoff_03 scx_part  sign-off     0 (+34.2)  0          0 (+8.1)   0        0 [2]_     2,904.4
 top_place_01    scx_top   placement    0 (+225.4) 0          -8.2       n/a      n/a        3,328
+top_place_02    scx_top   placement    0 (+196.6) 0          -13.0      n/a      n/a        3,337.2
+top_cts_01      scx_top   clock tree   0 (+32.5)  0          0 (+12.6)  n/a      n/a        4,249.4
+top_groute_01   scx_top   global route 0 (+28.3)  0          0 (+10.1)  0        n/a        4,259.8
 =============== ========= ============ ========== ========== ========== ======== ========== ==========
 
 .. [1] Standard cells and macros together.
