@@ -1,6 +1,7 @@
 TOP := scx_top
 TOP_DIR := build/$(TOP)
 TOP_THREADS := 4
+TOP_ROUTE_THREADS := 10
 TOP_EARLY_NETLIST := $(TOP_DIR)/1_synth.v
 
 # PARTITION VIEWS
@@ -119,7 +120,7 @@ $(TOP_DIR)/stamps/droute: FORCE | $(TOP_DIR)/5_3_grt.odb
 	$(call stamp,flow/top_droute.tcl flow/top_report.tcl flow/report.tcl $(TOP_SDC) $(TOP_COMMON) $(TOP_DIR)/5_3_grt.odb)
 
 $(TOP_DIR)/5_4_route.odb: $(TOP_DIR)/stamps/droute
-	$(call top_stage,detail_route,$(OPENROAD) flow/top_droute.tcl)
+	$(call top_stage,detail_route,THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) flow/top_droute.tcl)
 	@cat $(TOP_DIR)/reports/route.txt
 
 # ECO
