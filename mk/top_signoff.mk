@@ -1,7 +1,8 @@
 # SIGN-OFF
 # Both levels from the checkout to GDS, the sign-off command on each, and the
 # project's own checks on the final layouts. The command's verdict decides;
-# a level that fails stops the run, an open one goes on.
+# a level that fails stops the run, an open one goes on. The file is read
+# after top.mk, whose paths the prerequisites use.
 SIGNOFF_RUN_JOBS ?= 6
 
 .PHONY: signoff signoff-part signoff-top check-flat check-layout check-scan-final
