@@ -99,7 +99,7 @@ pass over the plan and the requirements alone, in which nothing was run.
      - minor
      - The ``m_axi_`` ports get their own budget: at most 400 ps in the
        partition, BUFx4 or stronger drivers, about 185 ps for the top.
-     - Partition sign-off run part_signoff_01 holds the ``m_axi_`` budgets. Top timing of ``m2_axi_*`` against ``m0_axi_*`` and flat timing have not been run yet.
+     - Partition sign-off runs part_signoff_01 and part_signoff_03 hold the ``m_axi_`` budgets. Channel 2 routes on M7 over ``u_part1`` with no overflow at global route (top_groute_01), where the top's setup slack is +28.3 ps. Flat timing of ``m2_axi_*`` awaits the routed top.
    * - S1
      - A flush closed the batch in the crossbar, after the beat buffer, so
        it overtook up to 100 accepted beats. Those beats then waited in a
@@ -124,7 +124,7 @@ pass over the plan and the requirements alone, in which nothing was run.
      - serious
      - About 150 ps of the 585 ps is reserved for that latency, and the
        partition takes at most 250 ps on its ``m_axi_`` outputs.
-     - The partition's SDC takes 250 ps on its ``m_axi_`` outputs, held in run part_signoff_01. The top's clock latency to the partitions is not measured until the top's tree is built.
+     - The partition's SDC takes 250 ps on its ``m_axi_`` outputs, held in runs part_signoff_01 and part_signoff_03. The top's tree (top_cts_01) clocks the partitions' registers 25 to 45 ps before the top's register mean, so the reserve is not used. Flat timing awaits the routed top.
    * - S4
      - A batch size below four could hang the crossbar, since one close did
        not make room for a four-element beat of one channel.

@@ -10,9 +10,19 @@ the hardened partition `scx_part` under the top `scx_top`, with 24 SRAM macros.
 
 ![Routed scx_part](runs/scx_part_layout.png)
 
-The design is **not signed off**. The partition's whole sign-off run ends
-SIGNOFF OPEN, with static IR drop its only open check (part_signoff_02). The top is placed but not yet routed. The open items
-are listed below and in `signoff/pending`.
+The RTL is frozen at commit `840860a`. The frozen partition rectangle is
+107.136 x 92.880 um (core 102.816 x 88.560 um at 53.2% starting
+utilization). The top's outline is an L in a 366.768 x 203.760 um box, with
+the notch from (238.356, 112.068) um to the north-east corner, and a die area
+of 62,958 um2.
+
+The design is **not signed off**. The partition `scx_part` passes its whole
+sign-off run (SIGNOFF PASS, part_signoff_03). The top `scx_top` is placed,
+clocked and globally routed without overflow, with setup and hold met at that
+stage (top_groute_01). Its first detailed route came down from 12,698 to 18
+markers and had not ended when this record was written (top_route_01), so
+the top has no GDS and no sign-off run yet. The open items are listed below
+and in `signoff/pending`.
 
 ## Documents
 
@@ -38,62 +48,65 @@ repeat its checks.
 | command | what it does |
 |---|---|
 | `make ci` | the test command, run by `.ci/run`: sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition flow through global placement with its floorplan check, early constraint checks on both levels, the four-state reset check and the partition's scan shift |
-| `make part-final` | `scx_part` to a routed database and GDS |
-| `make part-views` | the partition's LEF and Liberty at each corner, for the top |
-| `make top-place` | `scx_top` through placement |
+| `make signoff` | both levels from the checkout to GDS, the whole sign-off run on each, then flat timing, the layout targets, scan shift on the final layouts, the reset check and the layer RC and stage-margin correlation, each own check also on its planted fault |
+| `make part-final`, `make part-views` | `scx_part` to a routed database and GDS, and its LEF and Liberty at each corner |
+| `make top-final` | `scx_top` to a routed database and GDS, with the partitions' layouts merged |
+| `make top-picture` | the top's layout picture in `runs/` |
 | `make model` | the protocol and pipeline models (outside CI, about 7 minutes) |
-| `make check-reset`, `make check-scan` | the project's own reset and scan shift checks |
 | `tests/run_bench.sh` | the testbench alone, in Verilator |
 
 Every stage writes its database under `build/` and reruns only when the
-content of one of its inputs changes.
+content of one of its inputs changes. The partition takes about 30 minutes
+to GDS at six threads. The top takes about 15 minutes through global route at
+four threads, and its detailed route over 80 minutes at ten (top_route_01).
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| partition cells | about 22,000 (at most 44,000) | 11,964 synthesized | part_signoff_01 |
-| top's own cells | about 16,000 (at most 32,000) | 17,465 synthesized | top_place_01 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | part_signoff_03 |
+| partition cells | about 22,000 (at most 44,000) | 11,964 synthesized, 16,821 routed | part_signoff_03 |
+| top's own cells | about 16,000 (at most 32,000) | 17,460 synthesized, 26,899 at global route | top_groute_01 |
 | batch interval | at most 1,000 cycles | 865 (`FIGURE batch_cycles`) | bench `workload` |
-| partition setup / hold, func | at least 0 | +27.4 / +10.1 ps | part_signoff_01 |
-| partition shift setup | at least 0 | +3,627 ps | part_signoff_01 |
-| partition DRC, LVS, routing | clean | clean (0 router violations) | part_signoff_01 |
-| partition IR drop | 1.0% | 1.18% VDD, 1.10% VSS (estimate) | part_signoff_01 |
-| partition starting utilization | 53% | 53.2% | part_place_01 |
-| partition clock skew | within the port window | 43.5 ps, port registers within 14 ps of the mean | part_signoff_01 |
-| SLVT share | at most 32% of cells | 0.3% partition, 0.1% top (placed) | part_place_01, top_place_01 |
+| partition setup / hold, func | at least 0 | +34.2 ps SS / +8.1 ps FF | part_signoff_03 |
+| partition DRC, LVS, routing | clean | clean (0 router violations) | part_signoff_03 |
+| partition IR drop | 1.0% | 0.45% VDD, 0.50% VSS (estimate) | part_signoff_03 |
+| partition starting utilization | 53% | 53.2% | part_floorplan_01 |
+| partition clock tree, SS | port registers within 30 ps of the mean | latency 204 to 262 ps, skew 58.7 ps, port registers within 23.0 ps | `tests/check_layout.tcl` on the routed partition |
+| top clock tree at global route, SS | port registers within 30 ps of the mean | latency 524 to 571 ps, skew 46.7 ps, port registers within 21.2 ps | top_cts_01 |
+| SLVT share | at most 32% of cells | 0.4% partition (routed), 0.0% top (global route) | `tests/check_layout.tcl`, top_groute_01 |
+| listed cells and clock cells | none off the lists | 0 failures, partition routed and top at every stage so far | `tests/check_layout.tcl` on the routed partition |
 | coverage, lines / branches | 90% / 90% | top 99.6% / 98.3%, partition 100% / 98.3% | bench closure runs |
 | mutants, all / control | 26 of 30 / 14 of 20 | partition 27 / 18, top 28 / 16 | bench closure runs |
-| top placed setup | WNS no worse than -62 ps | WNS 0, worst slack +225.4 ps (ideal clocks) | top_place_01 |
+| top setup / hold at global route | at least 0 | +28.3 ps SS / +10.1 ps FF, no overflow | top_groute_01 |
 | top outline | L, bounding box 1.8:1, notch 35% x 45% | 366.8 x 203.8 um, notch from (238.4, 112.1) um, 62,958 um2 | top_place_01 |
-| layer RC correlation (requirement 7) | 10% median, 20% p95 | not measured yet | |
-| stage margin correlation (requirement 8) | 40 ps after CTS, 25 ps after GR | not measured yet | |
+| layer RC correlation (requirement 7) | 10% median, 20% p95 | 17.8% median, 48.4% p95 (miss) | part_correlate_01 |
+| stage margin correlation (requirement 8) | 40 ps after CTS, 25 ps after GR | 8.3 ps and 9.6 ps at p95 | part_correlate_01 |
 
 Figures that rest on the SRAM macros' typical-only views (power, IR drop,
 slack through the macros) are estimates.
 
 ## Open items
 
-- The partition's static drop is 1.18% against its 1.0% share, at the counter
-  macro `u_count1`. The fix lies in the power grid over the counter macros.
-- The top has not been routed, so no GDS or sign-off run of `scx_top` exists
-  yet. A trial global route overflowed where channel 2's nets were put on M2
-  and M3 over `u_part1` while M7 stayed nearly empty (top_place_01).
-- The partition's Liberty views carry a `max_clock_tree_path` group on the
-  clock pin, which makes OpenSTA time the partition's outputs about 1.16 ns
-  early at the top. The views must be written again without it.
-- The mirrored `u_part1` cannot have both its M3 and M5 pins on track: 212 M5
-  pins sit half a pitch off. The partition's pins need one layer for each
-  edge.
-- The partition's internal clock latency is 246 ps at SS against the 150 ps
-  reserved in the write-port budget, so the top's write-port timing and flat
-  timing across the hierarchy remain to be shown.
-- Requirements 7 and 8 (layer RC fit and stage-margin correlation) have not
-  been measured.
+- The top's detailed route had 18 M3 markers left after seven iterations at
+  ten threads and had not ended (top_route_01). The ECO stage, the GDS, the
+  whole sign-off run of `scx_top`, flat timing across the levels
+  (`make check-flat`) and the scan shift through the routed top remain.
+- The write-port budget reserved 150 ps for the clock latency from the
+  top's register mean to the partitions' registers. The top's tree clocks the
+  partitions' registers 25 to 45 ps before that mean (top_cts_01), so the
+  reserve is unused, but the write ports have not been timed flat on the
+  routed top. It is listed in `signoff/pending`.
+- The top's clock tree reaches 524 to 571 ps at SS, because the partitions'
+  own 246 ps tree sets how early their pins must be driven. Hold repair after
+  the tree added 5,280 buffers.
+- Layer RC misses requirement 7 (17.8% at the median, 48.4% at the 95th
+  percentile, against 10% and 20%). The spread comes from the shape of global
+  routes against detailed routes, and no set of layer values reaches the
+  limit. It is listed in `signoff/pending`.
 - Both levels are below or near their cell estimates without padding: the
   partition at 11,964 cells against about 22,000, because the RTL needs fewer
-  cells than the plan assumed, and the top at 17,465 against about 16,000.
-- RTL freeze has not been declared.
+  cells than the plan assumed, and the top at 17,460 against about 16,000.
 
 Known weaknesses:
 
@@ -104,3 +117,13 @@ Known weaknesses:
   to confirm it.
 - Mutant survivors that change no port behaviour allowed by the specification
   are listed in the bench closure record.
+- Flat timing (`tests/flat_timing.sh`) and the layout check on the top have
+  not run, since the top has no final layout, and flat timing has not yet been
+  seen to fail on its planted fault. The layout check passed on the routed
+  partition and failed on both of its planted faults.
+- The partition's hold slack is 8.1 ps at FF. Flat timing inside a block can
+  read a few ps worse than the block alone.
+- The top's global route takes the partition master as a plain cell while the
+  router builds its grid, because the router blocks every layer over a
+  hardened block (top_groute_01). A later router that changes this behaviour
+  needs the step checked again.
