@@ -15,7 +15,7 @@ iteration violations   elapsed    by kind
 3         173          14 min 46  47 M3 spacing
 4         26           4 min 35   18 M3 spacing, 8 M3 shorts
 5, 6      18, 18       42 s, 31 s 12 M3 spacing, 6 M3 shorts
-7         still running after 6 minutes at 30%, with 18
+7         18           running    at 30% after 6 minutes
 ========= ============ ========== ====================================
 
 The router held 18 to 20 GB. The last 18 markers are all on M3. Their places
