@@ -15,16 +15,21 @@ iteration violations   elapsed    by kind
 3         173          14 min 46  47 M3 spacing
 4         26           4 min 35   18 M3 spacing, 8 M3 shorts
 5, 6      18, 18       42 s, 31 s 12 M3 spacing, 6 M3 shorts
-7         18           running    at 30% after 6 minutes
+7         5            20 min     the first stubborn-tile iteration
+8 to 19   1            6 min
+20        0
 ========= ============ ========== ====================================
 
-The router held 18 to 20 GB. The last 18 markers are all on M3. Their places
-are written only when the router ends, so their cause is not known yet. The
-densest M3 on the top lies along the partitions' pin rows, 612 write-port
-pins and about 100 link pins on each partition at two tracks apart, and in
-the row channel, where channel 2's port buffers stand under ``u_part2``'s
-pins.
+The router took 1 h 42 min at ten threads and held up to 27 GB. Every marker
+from iteration 4 on was on M3. Extracted, the routed top reads::
 
-Not done in this run: the ECO stage, fill, the GDS, the whole sign-off run of
-``scx_top``, flat timing across the levels and the scan shift on the final
-top. The router did not end within the time that the session left for them.
+    setup_wns_ps_slow -4.0
+    setup_tns_ps_slow -4.0
+    hold_slack_ps_fast 8.1
+    router_violations 0
+    cell_rule_failures 0
+
+One endpoint misses setup by 4.0 ps at SS, which the ECO stage repairs.
+
+The first two iterations take most of the time. We did not find where the
+early markers lay, since the router writes their places only when it ends.
