@@ -2,6 +2,7 @@
 # report and an optional extra SDC, read last, which the fault case uses.
 set mode $::env(FLAT_MODE)
 set report $::env(FLAT_REPORT)
+set top_dir $::env(FLAT_TOP_DIR)
 source build/tech/tech.tcl
 
 # LIBRARIES
@@ -16,14 +17,14 @@ foreach corner $corners {
     }
 }
 read_verilog build/scx_part/6_final.v
-read_verilog build/scx_top/6_final.v
+read_verilog $top_dir/6_final.v
 link_design scx_top
 
 # PARASITICS
 # The top's extraction, and the partition's for each of its four copies.
 set copies {u_part0 u_part1 u_part2 u_part3}
 foreach corner $corners {
-    read_spef -corner $corner build/scx_top/6_final.spef
+    read_spef -corner $corner $top_dir/6_final.spef
     foreach copy $copies { read_spef -corner $corner -path $copy build/scx_part/6_final.spef }
 }
 
