@@ -1,3 +1,4 @@
+import re
 import sys
 
 import pya
@@ -30,10 +31,12 @@ for path in cell_gds.split():
 # HARDENED BLOCKS
 # A block's GDS brings its own via cells, whose names can match the top's
 # with other shapes. They are renamed after the block before it is read.
+block_cells = set()
 for path in globals().get("block_gds", "").split():
     block = pya.Layout()
     block.read(path)
     prefix = block.top_cell().name
+    block_cells.add(prefix)
     for cell in block.each_cell():
         if cell.name.startswith("VIA_") or cell.name.startswith("via"):
             cell.name = f"{prefix}_{cell.name}"
@@ -41,6 +44,27 @@ for path in globals().get("block_gds", "").split():
     copy = f"{gds_file}.{prefix}.gds"
     block.write(copy, renamed)
     layout.read(copy)
+
+# MIRRORED BLOCKS
+# The DEF places a mirrored (FN) block by the lower-left corner of its box,
+# and KLayout puts the mirror's axis there instead, one width to the west.
+# Each such block whose box ends on its DEF location is moved east by its
+# width.
+def_units = 1000
+flipped = set()
+with open(def_file) as text:
+    for line in text:
+        units = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+        if units:
+            def_units = int(units.group(1))
+        place = re.match(r"\s*-\s+\S+\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+FN\b", line)
+        if place and place.group(1) in block_cells:
+            flipped.add((round(int(place.group(2)) / def_units / layout.dbu), round(int(place.group(3)) / def_units / layout.dbu)))
+for instance in list(top.each_inst()):
+    box = instance.bbox()
+    if instance.cell.name in block_cells and instance.trans.is_mirror() and (box.right, box.bottom) in flipped:
+        instance.transform(pya.Trans(box.width(), 0))
+        print(f"stream: mirrored {instance.cell.name} moved to {instance.bbox().to_dtype(layout.dbu)}")
 
 streamed = pya.Layout()
 streamed.dbu = layout.dbu
