@@ -42,18 +42,21 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["macros/fakeregfile_64x64.sv"]
 
+# UNREAD INPUTS
+# Every register field lies within bits 12 to 0, and the interface
+# specification (APB and registers) ignores the bits outside the fields on
+# write.
+[[allow]]
+what = "unread_input"
+names = ["pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "no register field lies above bit 12, and bits outside the fields are ignored on write"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "both resets are asynchronous inputs, each synchronized in its own domain by reset_sync before any use"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "in shift the reset synchronizers' first stages take their scan inputs, so the raw resets reach no flop"
 
 [[crossing]]
 scheme = "synchroniser"
