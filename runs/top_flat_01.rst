@@ -37,8 +37,16 @@ candidates: flat, the partition's tree is driven by the top's tree instead of
 the partition SDC's ideal port driver, and the top's hold repair used the
 partition's fast view in place of its netlist.
 
-The shift mode was not run, nor the planted-fault case (440 ps of setup
-uncertainty), so the check has not yet been seen to fail on its fault. The
-read of the partition's parasitics warned 16 times that a port net of the
+Shift mode (``tests/flat_timing.sh shift``) holds setup everywhere and misses
+hold at FF by 43.6 ps inside the top (``s_axis_tvalid`` to
+``u_ingress.used_slots[0]_reg/D``), 3.7 ps inside ``u_part0`` (a counter
+macro's write enable) and the same 67.7 ps across the boundary.
+
+With the planted fault, 440 ps of setup uncertainty on ``clk``
+(``tests/cases/flat_timing_late_capture.sdc``), the func run fails on setup
+in all four classes, down to -278.1 ps inside the top, where the run without
+it has no setup miss. The check therefore sees the fault.
+
+The read of the partition's parasitics warned 16 times that a port net of the
 partition (``stat_retired`` and others) is not connected where the SPEF names
-it. These three misses are listed in ``signoff/pending``.
+it. These misses are listed in ``signoff/pending``.

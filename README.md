@@ -17,12 +17,13 @@ the notch from (238.356, 112.068) um to the north-east corner, and a die area
 of 62,958 um2.
 
 The design is **not signed off**. The partition `scx_part` passes its whole
-sign-off run (SIGNOFF PASS, part_signoff_03). The top `scx_top` is placed,
-clocked and globally routed without overflow, with setup and hold met at that
-stage (top_groute_01). Its first detailed route came down from 12,698 to 18
-markers and had not ended when this record was written (top_route_01), so
-the top has no GDS and no sign-off run yet. The open items are listed below
-and in `signoff/pending`.
+sign-off run (SIGNOFF PASS, part_signoff_03). The top `scx_top` is routed
+with no router marker and has a GDS with the partitions' layouts merged
+(top_route_01). Its first whole sign-off run, on the routed top before any
+ECO round, fails on one setup path of 12.7 ps and on the slew at 11 port
+buffer inputs (top_signoff_01), and flat timing across the levels misses hold
+at FF in three places (top_flat_01). The open items are listed below and in
+`signoff/pending`.
 
 ## Documents
 
@@ -88,15 +89,19 @@ slack through the macros) are estimates.
 
 ## Open items
 
-- The top's detailed route had 18 M3 markers left after seven iterations at
-  ten threads and had not ended (top_route_01). The ECO stage, the GDS, the
-  whole sign-off run of `scx_top`, flat timing across the levels
-  (`make check-flat`) and the scan shift through the routed top remain.
-- The write-port budget reserved 150 ps for the clock latency from the
-  top's register mean to the partitions' registers. The top's tree clocks the
-  partitions' registers 25 to 45 ps before that mean (top_cts_01), so the
-  reserve is unused, but the write ports have not been timed flat on the
-  routed top. It is listed in `signoff/pending`.
+- The top's ECO stage has not yet run on the routed top. Its whole sign-off
+  run (top_signoff_01) misses setup by 12.7 ps on `m2_axi_awready` into
+  `u_part2`, and 11 port buffer inputs see up to 401 ps of slew against
+  320 ps, because the top's placement leaves input buffers away from their
+  ports. Both stand in `signoff/pending`.
+- Flat timing (top_flat_01) meets setup everywhere but misses hold at FF by
+  58.7 ps inside the top (a scan input), 23.2 ps inside `u_part0` (a counter
+  macro's read address) and 67.7 ps across the boundary. The flow, which
+  times the partitions by their views, read +8.1 ps. Shift mode misses hold
+  in the same three classes.
+- The write ports meet their budget flat (+212.7 ps at SS), but sign-off's
+  timing through the partition's views misses `m2_axi_awready` by 12.7 ps.
+  The two disagree by over 200 ps on that input, which has not been traced.
 - The top's clock tree reaches 524 to 571 ps at SS, because the partitions'
   own 246 ps tree sets how early their pins must be driven. Hold repair after
   the tree added 5,280 buffers.
@@ -117,10 +122,11 @@ Known weaknesses:
   to confirm it.
 - Mutant survivors that change no port behaviour allowed by the specification
   are listed in the bench closure record.
-- Flat timing (`tests/flat_timing.sh`) and the layout check on the top have
-  not run, since the top has no final layout, and flat timing has not yet been
-  seen to fail on its planted fault. The layout check passed on the routed
-  partition and failed on both of its planted faults.
+- Flat timing and the layout check have run by hand on the routed top before
+  its ECO, not through `make signoff`, which needs the ECO stage to end. Flat
+  timing fails on its planted fault in every class. The layout check passed
+  on the routed partition and failed on both of its planted faults, and has
+  not run on the top.
 - The partition's hold slack is 8.1 ps at FF. Flat timing inside a block can
   read a few ps worse than the block alone.
 - The top's global route takes the partition master as a plain cell while the
