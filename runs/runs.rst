@@ -19,13 +19,14 @@ top_place_01    scx_top   placement    0 (+225.4) 0          -8.2       n/a     
 top_place_02    scx_top   placement    0 (+196.6) 0          -13.0      n/a      n/a        3,337.2
 top_cts_01      scx_top   clock tree   0 (+32.5)  0          0 (+12.6)  n/a      n/a        4,249.4
 top_groute_01   scx_top   global route 0 (+28.3)  0          0 (+10.1)  0        n/a        4,259.8
-top_route_01    scx_top   routing [3]_ n/a        n/a        n/a        0        18 [4]_    4,259.8
+top_route_01    scx_top   routed       -4.0       -4.0       0 (+8.1)   0        0          4,259.8
+top_signoff_01  scx_top   sign-off     -12.7 [3]_ -12.7      0          0        38 [4]_    4,259.8
 =============== ========= ============ ========== ========== ========== ======== ========== ==========
 
 .. [1] Standard cells and macros together.
 .. [2] Beyond a stock block's markers, which sign-off does not judge.
-.. [3] The router had not ended when the run was recorded.
-.. [4] Router markers after iteration 6, all on M3.
+.. [3] On the routed top before its ECO stage, as the router left it.
+.. [4] Of rule M4.W.5, at the west edge's pins, beyond a stock block's markers.
 
 Bench runs
 ----------

@@ -47,4 +47,45 @@ partition.
 Second run
 ----------
 
-SECOND_RUN
+The second run read the GDS streamed again with the fix, and a copy of the
+configuration with the two changes above, naming that GDS and the routed
+database (so its name, and the rows of ``signoff/pending``, differ from the
+committed ``scx_top``)::
+
+    FAIL  electrical   11 of 13 items passed, 56 s
+            fail slew/func/SS: 11 pins over; worst input3417/A 0.401 ns (at most 0.32), input3415/A 0.372 ns (at most 0.32)
+            fail slew/shift/SS: 11 pins over; worst input3417/A 0.401 ns (at most 0.32), input3415/A 0.372 ns (at most 0.32)
+    FAIL  slack        35 of 36 items passed, 57 s
+            fail setup/func/SS: -0.01266 ns (at least 0), m2_axi_awready to u_part2/m_axi_awready; 1 of 11158 endpoints miss, by 0.01266 ns in all
+    PASS  lvs          7 of 7 items passed, 327 s
+    PASS  ir           2 of 2 items passed, 375 s
+    FAIL  drc          3 of 4 items passed, 813 s
+            fail rule/M4.W.5: 38 of 'Min. horizontal width of M4 : 44nm' at (0.00, 115.74) in scx_top, (0.00, 115.84) in scx_top, (0.02, 115.84) in scx_top and 35 more; stock blocks have none
+    PASS  levels       1 of 1 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL scx_top_v2 (not signed off): 26 passed; failed: drc, slack, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+=================================== ===================================================
+check                               result
+=================================== ===================================================
+placement, grid, macros, routing    pass (0 router markers)
+lvs                                 pass
+drc                                 38 markers of M4.W.5 on the west edge's pins
+ir                                  pass: 1.06% VDD, 1.11% VSS (estimate)
+power                               132.5 mW, each partition at its own run's 26.3 mW (estimate)
+slack, SS / FF                      setup -12.7 ps on one path, hold +8.1 ps
+electrical                          11 port buffer inputs over the slew limit
+clocks, sdc, constrained            pass
+structure, crossings, equiv, rtl    pass
+bench, coverage, mutants, gatesim    pass
+levels                              pass (the partition's own run passes)
+record                              no row, since the copy has another name
+=================================== ===================================================
+
+The DRC markers lie at x = 0 on the west edge, where the stream, APB, clock,
+reset and test pins are 24 nm squares on M4, under the 44 nm minimum width.
+The floorplan must give those pins a larger shape. The deck read 156 of the
+die's 777 windows. The routed top's whole sign-off therefore leaves four
+classes open: the pin shapes (drc), the input buffers' places (electrical),
+one channel 2 input path (slack), and the record, which a run of the
+committed configuration with ``--record`` writes.

@@ -8,7 +8,7 @@ and issued on four 512-bit AXI4 write ports. Configuration, counters and an
 interrupt sit behind APB in a 100 MHz clock domain. The block is four copies of
 the hardened partition `scx_part` under the top `scx_top`, with 24 SRAM macros.
 
-![Routed scx_part](runs/scx_part_layout.png)
+![Routed scx_top before its ECO stage, from the GDS of top_signoff_01](runs/scx_top_layout.png)
 
 The RTL is frozen at commit `840860a`. The frozen partition rectangle is
 107.136 x 92.880 um (core 102.816 x 88.560 um at 53.2% starting
@@ -20,9 +20,10 @@ The design is **not signed off**. The partition `scx_part` passes its whole
 sign-off run (SIGNOFF PASS, part_signoff_03). The top `scx_top` is routed
 with no router marker and has a GDS with the partitions' layouts merged
 (top_route_01). Its first whole sign-off run, on the routed top before any
-ECO round, fails on one setup path of 12.7 ps and on the slew at 11 port
-buffer inputs (top_signoff_01), and flat timing across the levels misses hold
-at FF in three places (top_flat_01). The open items are listed below and in
+ECO round, ends SIGNOFF FAIL with 26 checks passed, LVS and IR among them.
+It fails on one setup path of 12.7 ps, on the slew at 11 port buffer inputs
+and on 38 DRC markers at the west edge's pin shapes (top_signoff_01). Flat
+timing across the levels misses hold at FF in three places (top_flat_01). The open items are listed below and in
 `signoff/pending`.
 
 ## Documents
@@ -74,12 +75,17 @@ four threads, and its detailed route over 80 minutes at ten (top_route_01).
 | partition IR drop | 1.0% | 0.45% VDD, 0.50% VSS (estimate) | part_signoff_03 |
 | partition starting utilization | 53% | 53.2% | part_floorplan_01 |
 | partition clock tree, SS | port registers within 30 ps of the mean | latency 204 to 262 ps, skew 58.7 ps, port registers within 23.0 ps | `tests/check_layout.tcl` on the routed partition |
-| top clock tree at global route, SS | port registers within 30 ps of the mean | latency 524 to 571 ps, skew 46.7 ps, port registers within 21.2 ps | top_cts_01 |
-| SLVT share | at most 32% of cells | 0.4% partition (routed), 0.0% top (global route) | `tests/check_layout.tcl`, top_groute_01 |
-| listed cells and clock cells | none off the lists | 0 failures, partition routed and top at every stage so far | `tests/check_layout.tcl` on the routed partition |
+| top clock tree, routed and extracted, SS | port registers within 30 ps of the mean | latency 497 to 545 ps, skew 48.0 ps, port registers within 20.5 ps | `tests/check_layout.tcl` on the routed top |
+| SLVT share | at most 32% of cells | 0.4% partition, 0.0% top, both routed | `tests/check_layout.tcl` |
+| listed cells and clock cells | none off the lists | 0 failures at both levels, routed | `tests/check_layout.tcl` |
 | coverage, lines / branches | 90% / 90% | top 99.6% / 98.3%, partition 100% / 98.3% | bench closure runs |
 | mutants, all / control | 26 of 30 / 14 of 20 | partition 27 / 18, top 28 / 16 | bench closure runs |
 | top setup / hold at global route | at least 0 | +28.3 ps SS / +10.1 ps FF, no overflow | top_groute_01 |
+| top routing | no marker | 0 router markers after 20 iterations | top_route_01 |
+| top sign-off, routed before its ECO | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; setup -12.7 ps on one path, slew at 11 port buffer inputs, 38 DRC markers at the west edge's pins | top_signoff_01 |
+| top LVS | clean | clean | top_signoff_01 |
+| top IR drop | 1.5% | 1.06% VDD, 1.11% VSS (estimate) | top_signoff_01 |
+| flat timing across the levels | at least 0 | setup met in both modes, hold -67.7 ps at FF | top_flat_01 |
 | top outline | L, bounding box 1.8:1, notch 35% x 45% | 366.8 x 203.8 um, notch from (238.4, 112.1) um, 62,958 um2 | top_place_01 |
 | layer RC correlation (requirement 7) | 10% median, 20% p95 | 17.8% median, 48.4% p95 (miss) | part_correlate_01 |
 | stage margin correlation (requirement 8) | 40 ps after CTS, 25 ps after GR | 8.3 ps and 9.6 ps at p95 | part_correlate_01 |
@@ -93,7 +99,8 @@ slack through the macros) are estimates.
   run (top_signoff_01) misses setup by 12.7 ps on `m2_axi_awready` into
   `u_part2`, and 11 port buffer inputs see up to 401 ps of slew against
   320 ps, because the top's placement leaves input buffers away from their
-  ports. Both stand in `signoff/pending`.
+  ports. The west edge's pins are 24 nm squares on M4, under its 44 nm
+  minimum width (38 DRC markers). All three stand in `signoff/pending`.
 - Flat timing (top_flat_01) meets setup everywhere but misses hold at FF by
   58.7 ps inside the top (a scan input), 23.2 ps inside `u_part0` (a counter
   macro's read address) and 67.7 ps across the boundary. The flow, which
@@ -125,8 +132,8 @@ Known weaknesses:
 - Flat timing and the layout check have run by hand on the routed top before
   its ECO, not through `make signoff`, which needs the ECO stage to end. Flat
   timing fails on its planted fault in every class. The layout check passed
-  on the routed partition and failed on both of its planted faults, and has
-  not run on the top.
+  on both routed levels and failed on both of its planted faults (run on the
+  partition).
 - The partition's hold slack is 8.1 ps at FF. Flat timing inside a block can
   read a few ps worse than the block alone.
 - The top's global route takes the partition master as a plain cell while the
