@@ -60,7 +60,7 @@ repeat its checks.
 Every stage writes its database under `build/` and reruns only when the
 content of one of its inputs changes. The partition takes about 30 minutes
 to GDS at six threads. The top takes about 15 minutes through global route at
-four threads, and its detailed route over 80 minutes at ten (top_route_01).
+four threads, and its detailed route about 1 h 45 min at ten (top_route_01).
 
 ## Targets and results
 
