@@ -83,10 +83,12 @@ APB and ``irq``    4 ns in and out          referenced to ``pclk``
 Hand-off views
 --------------
 
-``make signoff`` builds every view from a clean checkout. The views are the
-GDS, the LEF abstract, Liberty at the slow, typical and fast corners, the
-final netlist, SPEF for each corner and the SDC of each mode, for the top and
-for the partition. The partition's Liberty is written one corner a session,
-since a session with several corners gives the fast view the slow
-clock-to-output. Figures that rest on the SRAM views are estimates, because
+``make signoff`` builds the views from a clean checkout. For the partition
+they are the GDS, the LEF abstract, Liberty at the slow, typical and fast
+corners, the final netlist and the SPEF, whose one extraction serves every
+corner. For the top they are the GDS, with the partitions' layouts merged,
+the final netlist and the SPEF. The SDC of each mode is in ``constraints/``.
+The top's own LEF abstract and Liberty are not written yet. The partition's
+Liberty is written one corner a session, since a session with several
+corners gives the fast view the slow clock-to-output. Figures that rest on the SRAM views are estimates, because
 the kit gives them at the typical corner only.

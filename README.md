@@ -109,6 +109,7 @@ slack through the macros) are estimates.
 - The write ports meet their budget flat (+212.7 ps at SS), but sign-off's
   timing through the partition's views misses `m2_axi_awready` by 12.7 ps.
   The two disagree by over 200 ps on that input, which has not been traced.
+- The flow writes no LEF abstract or Liberty view of the top itself yet.
 - The top's clock tree reaches 524 to 571 ps at SS, because the partitions'
   own 246 ps tree sets how early their pins must be driven. Hold repair after
   the tree added 5,280 buffers.
