@@ -7,7 +7,7 @@ SIGNOFF_RUN_JOBS ?= 6
 
 .PHONY: signoff signoff-part signoff-top check-flat check-layout check-scan-final
 
-signoff: signoff-part signoff-top check-flat check-layout check-scan-final check-reset check-scan correlate correlate-faults
+signoff: signoff-part signoff-top top-views check-flat check-layout check-scan-final check-reset check-scan correlate correlate-faults
 
 signoff-part: $(PART_DIR)/6_final.gds $(PART_VIEWS)
 	signoff run signoff/scx_part.toml -j $(SIGNOFF_RUN_JOBS)
@@ -17,13 +17,19 @@ signoff-top: signoff-part $(TOP_DIR)/6_final.gds
 
 # FLAT TIMING
 # Both netlists linked, the top's parasitics and the partition's for each
-# copy, in both modes. A clock with 440 ps of setup uncertainty must fail.
+# copy, in both modes. Two planted faults: a clock with 440 ps of setup
+# uncertainty must fail, and a partition extraction without nets must stop
+# the check as unable to run.
 check-flat: $(TOP_DIR)/6_final.spef $(PART_DIR)/6_final.spef
 	@tests/flat_timing.sh func
 	@tests/flat_timing.sh shift
 	@status=0; tests/flat_timing.sh func tests/cases/flat_timing_late_capture.sdc > $(CHECKS_DIR)/flat_fault.log 2>&1 || status=$$?; \
 	if [ $$status -ne 1 ]; then cat $(CHECKS_DIR)/flat_fault.log; echo "flat timing did not fail on the planted fault"; exit 1; fi; \
 	echo "flat timing: fails on the planted fault ($$(head -n 1 $(CHECKS_DIR)/flat_fault.log))"
+	@status=0; FLAT_PART_SPEF=tests/cases/flat_timing_no_parasitics.spef tests/flat_timing.sh func > $(CHECKS_DIR)/flat_spef_fault.log 2>&1 || status=$$?; \
+	if [ $$status -ne 2 ] || ! grep -q "parasitics not applied" $(CHECKS_DIR)/flat/func_flat_timing_no_parasitics_slow.log; then \
+		cat $(CHECKS_DIR)/flat_spef_fault.log; echo "flat timing ran without the partition's parasitics"; exit 1; fi; \
+	echo "flat timing: stops without the partition's parasitics"
 
 # LAYOUT TARGETS
 # Utilization, the SLVT share, the cell and clock cell lists, and the clock

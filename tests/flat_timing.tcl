@@ -1,6 +1,10 @@
 # Run by sta from the project's root. The environment names the mode, the
-# report and an optional extra SDC, read last, which the fault case uses.
+# corner, the report and an optional extra SDC, read last, which the fault
+# case uses. Each corner runs in a session of its own: with two corners
+# defined, every read_spef -corner replaces that corner's parasitics, so only
+# the last file read (one partition copy) was annotated.
 set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
 set report $::env(FLAT_REPORT)
 set top_dir $::env(FLAT_TOP_DIR)
 source build/tech/tech.tcl
@@ -8,24 +12,37 @@ source build/tech/tech.tcl
 # LIBRARIES
 # The partition is linked from its routed netlist, not from its views, so
 # every path runs through the partition's own cells and wires.
-set corners {slow fast}
-define_corners {*}$corners
-foreach corner $corners {
-    foreach lib [concat $libs($corner) $driver_libs($corner)] { read_liberty -corner $corner $lib }
-    foreach macro {fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64} {
-        read_liberty -corner $corner $macro_dir(lib)/$macro.lib
-    }
+foreach lib [concat $libs($corner) $driver_libs($corner)] { read_liberty $lib }
+foreach macro {fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64} {
+    read_liberty $macro_dir(lib)/$macro.lib
 }
 read_verilog build/scx_part/6_final.v
 read_verilog $top_dir/6_final.v
 link_design scx_top
 
 # PARASITICS
-# The top's extraction, and the partition's for each of its four copies.
+# The top's extraction, and the partition's for each of its four copies, all
+# into the one set of parasitics that the session's only corner uses.
 set copies {u_part0 u_part1 u_part2 u_part3}
-foreach corner $corners {
-    read_spef -corner $corner $top_dir/6_final.spef
-    foreach copy $copies { read_spef -corner $corner -path $copy build/scx_part/6_final.spef }
+read_spef $top_dir/6_final.spef
+foreach copy $copies { read_spef -path $copy $::env(FLAT_PART_SPEF) }
+
+# A driver without parasitics is timed with pin loads only. The routed top
+# leaves a few hundred (nets that have no wire, such as ties and feedthrough
+# ports); more than 1,000, or any net annotated only in part, means a file was
+# not applied, and the check cannot run.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    error "parasitic annotation report not understood"
+}
+set fd [open [file rootname $report]_unannotated.txt w]
+puts -nonewline $fd $annotation
+close $fd
+if {$unannotated > 1000 || $partial > 0} {
+    error "parasitics not applied: $unannotated unannotated and $partial partially annotated drivers"
 }
 
 # CONSTRAINTS
@@ -63,39 +80,39 @@ proc path_class {path_end} {
 
 set fd [open $report w]
 puts $fd "mode $mode"
+puts $fd "unannotated_drivers_$corner $unannotated"
 set failures {}
-foreach {corner check name} {slow max setup fast min hold} {
-    set worst {}
-    set count 0
-    foreach path_end [sta::find_timing_paths -path_delay $check -group_path_count 200000 -endpoint_path_count 1 \
-                          -sort_by_slack -scenes $corner] {
-        incr count
-        set class [path_class $path_end]
-        set slack [expr {1e12 * [$path_end slack]}]
-        if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
-            dict set worst $class [list $slack [get_full_name [[[$path_end path] start_path] pin]] [get_full_name [$path_end pin]]]
-        }
-    }
-    if {!$count} { error "no $name paths at $corner" }
-    puts $fd "${name}_endpoints_$corner $count"
-    foreach class {top partition crossing write_port} {
-        if {![dict exists $worst $class]} {
-            puts $fd "${name}_slack_ps_${corner}_$class none"
-            continue
-        }
-        lassign [dict get $worst $class] slack start end
-        puts $fd "${name}_slack_ps_${corner}_$class [format %.1f $slack] $start $end"
-        if {$slack < 0} { lappend failures "$name at $corner, $class: [format %.1f $slack] ps to $end" }
+set check [dict get {slow max fast min} $corner]
+set name [dict get {slow setup fast hold} $corner]
+set worst {}
+set count 0
+foreach path_end [sta::find_timing_paths -path_delay $check -group_path_count 200000 -endpoint_path_count 1 \
+                      -sort_by_slack] {
+    incr count
+    set class [path_class $path_end]
+    set slack [expr {1e12 * [$path_end slack]}]
+    if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
+        dict set worst $class [list $slack [get_full_name [[[$path_end path] start_path] pin]] [get_full_name [$path_end pin]]]
     }
 }
-report_checks -path_delay max -scenes slow -format full_clock_expanded > [file rootname $report]_setup.rpt
-report_checks -path_delay min -scenes fast -format full_clock_expanded > [file rootname $report]_hold.rpt
+if {!$count} { error "no $name paths at $corner" }
+puts $fd "${name}_endpoints_$corner $count"
+foreach class {top partition crossing write_port} {
+    if {![dict exists $worst $class]} {
+        puts $fd "${name}_slack_ps_${corner}_$class none"
+        continue
+    }
+    lassign [dict get $worst $class] slack start end
+    puts $fd "${name}_slack_ps_${corner}_$class [format %.1f $slack] $start $end"
+    if {$slack < 0} { lappend failures "$name at $corner, $class: [format %.1f $slack] ps to $end" }
+}
+report_checks -path_delay $check -group_path_count 5 -format full_clock_expanded -fields {slew cap} > [file rootname $report]_$name.rpt
 puts $fd "failures [llength $failures]"
 foreach failure $failures { puts $fd "fail $failure" }
 close $fd
 if {[llength $failures]} {
-    puts "flat timing: FAIL ($mode) [lindex $failures 0]"
+    puts "flat timing: FAIL ($mode $corner) [lindex $failures 0]"
     exit 1
 }
-puts "flat timing: PASS ($mode)"
+puts "flat timing: PASS ($mode $corner)"
 exit 0
