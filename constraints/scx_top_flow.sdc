@@ -12,3 +12,15 @@ set_input_delay {*}$core -min 0 [get_ports scan_en]
 # Repair builds a tree for every net above this fanout. Without it, slew
 # repair strings the scan enable's buffers along one long wire.
 set_max_fanout 24 [current_design]
+
+# PARTITION INPUTS
+# The partition's views read hold at its inputs 14 ps better than flat timing
+# of the routed layouts where a top register drives them, and up to 38 ps
+# better from a port, whose budget flat timing counts from the mean of all
+# registers, the partitions' too; setup at its scan inputs read 19 ps better
+# (flat timing, routed top before its ECO). The flow therefore checks the
+# partitions' inputs with 40 ps more hold and 20 ps more setup uncertainty
+# than sign-off, at their clock pins. Sign-off's own SDCs keep the plain
+# figures.
+set_clock_uncertainty -hold 48 [get_pins u_part*/clk]
+set_clock_uncertainty -setup 60 [get_pins u_part*/clk]

@@ -178,14 +178,17 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_wi
 
 # WEST PINS
 # Stream, APB, clock, reset and test pins take M4 on the west edge, two
-# tracks apart. Each stream lane sits level with its macro's channel.
+# tracks apart. Each stream lane sits level with its macro's channel. A pin
+# reaches 48 nm into the die: the rule deck wants M4 at least 44 nm wide
+# along the track, and 24 nm squares broke it where the router left a pin
+# by a via (top_signoff_01).
 set pin_step 0.096
 proc place_column {ports centre layer} {
     global pin_step
     set y [expr {$centre - ([llength $ports] - 1) * $pin_step / 2}]
     foreach port $ports {
         set y [expr {0.012 + 0.048 * round(($y - 0.012) / 0.048)}]
-        place_pin -pin_name $port -layer $layer -location [list 0.012 $y] -pin_size {0.024 0.024} -force_to_die_boundary
+        place_pin -pin_name $port -layer $layer -location [list 0.024 $y] -pin_size {0.048 0.024} -force_to_die_boundary
         set y [expr {$y + $pin_step}]
     }
 }

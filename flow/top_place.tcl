@@ -29,17 +29,25 @@ source flow/top_scan_stitch.tcl
 # the clock ports, which take the tree's root buffers instead.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$primary_flavour
 
-# Channel 2's port buffers move from the south edge to the row channel
-# under u_part2's pins. Its wires then run on M7 alone from there to the
-# pins, where the partitions leave no lower layer.
+# Channel 2's output buffers move from the south edge to the row channel
+# under u_part2's pins, so that each drives the long M7 wire over u_part1 to
+# its port. Its input buffers stay at their ports and drive that wire
+# themselves: moved to the channel, they left the port's outside driver on
+# the whole wire, 401 ps of slew against 320 (top_signoff_01).
 set part2 [[$block findInst u_part2] getBBox]
 set channel_y [expr {[$part2 yMin] - round(3.0 * $micron)}]
+set core [$block getCoreArea]
 foreach bterm [$block getBTerms] {
     if {![string match m2_axi_* [$bterm getName]]} continue
     set port_net [$bterm getNet]
     set buffer ""
     foreach iterm [$port_net getITerms] { set buffer [$iterm getInst] }
     if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} { error "[$bterm getName] has no port buffer" }
+    if {[$bterm getIoType] eq "INPUT"} {
+        set box [$bterm getBBox]
+        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [$core yMin]
+        continue
+    }
     foreach iterm [$buffer getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || $net eq $port_net || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
