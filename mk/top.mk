@@ -168,3 +168,21 @@ $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.v: $(TOP_DIR)/
 top-picture: $(TOP_DIR)/6_final.gds
 	klayout -zz -rd gds=$(TOP_DIR)/6_final.gds -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 		-rd png=runs/$(TOP)_layout.png -r flow/layout_picture.py
+
+# HAND-OFF VIEWS
+# The top's abstract and a timing model for each corner, each from a session
+# of its own, beside the GDS, netlist, parasitics and SDC of the finish stage.
+TOP_VIEWS := $(TOP_DIR)/views/$(TOP).lef $(TOP_DIR)/views/$(TOP)_slow.lib $(TOP_DIR)/views/$(TOP)_fast.lib
+
+.PHONY: top-views
+top-views: $(TOP_VIEWS)
+
+$(TOP_DIR)/stamps/views: FORCE | $(TOP_DIR)/6_final.odb
+	$(call stamp,flow/top_views.tcl constraints/$(TOP)_func.sdc constraints/$(TOP)_crossings.sdc $(TOP_PART_VIEWS) \
+		$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef)
+
+$(TOP_DIR)/views/$(TOP).lef: $(TOP_DIR)/stamps/views
+	$(call top_stage,views_lef,VIEW=lef $(OPENROAD) flow/top_views.tcl)
+
+$(TOP_DIR)/views/$(TOP)_%.lib: $(TOP_DIR)/stamps/views
+	$(call top_stage,views_$*,VIEW=lib CORNER=$* $(OPENROAD) flow/top_views.tcl)
