@@ -87,8 +87,12 @@ Hand-off views
 they are the GDS, the LEF abstract, Liberty at the slow, typical and fast
 corners, the final netlist and the SPEF, whose one extraction serves every
 corner. For the top they are the GDS, with the partitions' layouts merged,
-the final netlist and the SPEF. The SDC of each mode is in ``constraints/``.
-The top's own LEF abstract and Liberty are not written yet. The partition's
-Liberty is written one corner a session, since a session with several
-corners gives the fast view the slow clock-to-output. Figures that rest on the SRAM views are estimates, because
-the kit gives them at the typical corner only.
+the final netlist, the SPEF, the LEF abstract and Liberty at the slow and
+fast corners (``make top-views``, under ``build/scx_top/views``). The SDC of
+each mode is in ``constraints/``. Each Liberty view is written one corner a
+session, since a session with several corners gives the fast view the slow
+clock-to-output, and with ideal port drivers, since the model would count a
+driver into every arc. The top's models are timed through the partition's
+views; flat timing of the two netlists (``tests/flat_timing.sh``) is the
+reference across the boundary. Figures that rest on the SRAM views are
+estimates, because the kit gives them at the typical corner only.

@@ -124,7 +124,8 @@ $(TOP_DIR)/5_4_route.odb: $(TOP_DIR)/stamps/droute
 	@cat $(TOP_DIR)/reports/route.txt
 
 # ECO
-# The partition's ECO script, on the top's common settings.
+# The partition's ECO script, on the top's common settings, with the detailed
+# router's thread count.
 top-eco: $(TOP_DIR)/5_5_eco.odb
 
 $(TOP_DIR)/stamps/eco: FORCE | $(TOP_DIR)/5_4_route.odb
@@ -135,7 +136,7 @@ $(TOP_DIR)/5_5_eco.odb: $(TOP_DIR)/stamps/eco
 	@echo "eco: $(TOP)"
 	@start=$$(date +%s); input=$(TOP_DIR)/5_4_route; \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
-		if ! $(TOP_ENV) COMMON=top_common ECO_ROUND=$$round ECO_DB=$$input.odb ECO_SPEF=$$input.spef \
+		if ! $(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) COMMON=top_common ECO_ROUND=$$round ECO_DB=$$input.odb ECO_SPEF=$$input.spef \
 			ECO_OUT=$(TOP_DIR)/5_5_eco_$$round.odb ECO_OUT_SPEF=$(TOP_DIR)/5_5_eco_$$round.spef \
 			$(OPENROAD) flow/eco.tcl > $(TOP_DIR)/logs/eco_$$round.log 2>&1; then \
 			tail -n 30 $(TOP_DIR)/logs/eco_$$round.log; exit 1; \

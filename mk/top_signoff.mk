@@ -4,16 +4,18 @@
 # a level that fails stops the run, an open one goes on. The file is read
 # after top.mk, whose paths the prerequisites use.
 SIGNOFF_RUN_JOBS ?= 6
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-part signoff-top check-flat check-layout check-scan-final
 
 signoff: signoff-part signoff-top top-views check-flat check-layout check-scan-final check-reset check-scan correlate correlate-faults
 
 signoff-part: $(PART_DIR)/6_final.gds $(PART_VIEWS)
-	signoff run signoff/scx_part.toml -j $(SIGNOFF_RUN_JOBS)
+	signoff run signoff/scx_part.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-part $(TOP_DIR)/6_final.gds
-	signoff run signoff/scx_top.toml -j $(SIGNOFF_RUN_JOBS)
+	signoff run signoff/scx_top.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS)
 
 # FLAT TIMING
 # Both netlists linked, the top's parasitics and the partition's for each
