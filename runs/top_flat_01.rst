@@ -1,6 +1,11 @@
 top_flat_01: flat timing of the routed top before its ECO
 =========================================================
 
+.. note::
+
+   This run annotated only one partition copy's parasitics, so its figures
+   do not stand; top_flat_02 gives the cause and the corrected figures.
+
 ``tests/flat_timing.sh func`` links the routed top's netlist with the routed
 partition's, reads the top's extraction and the partition's for each of the
 four copies (``read_spef -path``), and times the top's functional SDC at SS
