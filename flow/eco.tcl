@@ -24,9 +24,19 @@ proc worst_slacks {} {
     return $found
 }
 
+# ELECTRICAL MISSES
+# With ECO_REPAIR_DESIGN set, as the top's stage sets it, pins over their
+# slew or capacitance limit count as misses too, and repair_design runs
+# ahead of the timing repair. The partition's stage leaves it unset.
+set repair_electrical [info exists ::env(ECO_REPAIR_DESIGN)]
+proc electrical_misses {} {
+    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+
 set before [worst_slacks]
-puts $report "round $round before [join $before { }]"
-if {[tcl::mathfunc::min {*}[dict values $before]] >= 0} {
+set misses [expr {$repair_electrical ? [electrical_misses] : 0}]
+puts $report "round $round before [join $before { }][expr {$repair_electrical ? " electrical $misses" : ""}]"
+if {[tcl::mathfunc::min {*}[dict values $before]] >= 0 && !$misses} {
     puts $report "round $round clean"
     close $report
     write_db $::env(ECO_OUT)
@@ -43,6 +53,7 @@ foreach inst [$block getInsts] {
 # REPAIR
 remove_fillers
 with_blocks_as_cells { global_route -start_incremental }
+if {$repair_electrical} { repair_design -slew_margin 5 -cap_margin 5 -max_utilization $max_utilization }
 repair_timing -setup -setup_margin $setup_margin(route) -max_utilization $max_utilization
 with_hold_buffers { repair_timing -hold -hold_margin $hold_margin(route) -max_utilization $max_utilization }
 
@@ -159,7 +170,7 @@ write_db $::env(ECO_OUT)
 # REPORTS
 extract_and_read $::env(ECO_OUT_SPEF)
 set after [worst_slacks]
-puts $report "round $round after [join $after { }]"
+puts $report "round $round after [join $after { }][expr {$repair_electrical ? " electrical [electrical_misses]" : ""}]"
 puts $report "round $round router_violations $violations"
 close $report
 source flow/report.tcl

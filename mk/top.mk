@@ -125,7 +125,7 @@ $(TOP_DIR)/5_4_route.odb: $(TOP_DIR)/stamps/droute
 
 # ECO
 # The partition's ECO script, on the top's common settings, with the detailed
-# router's thread count.
+# router's thread count. At the top it also repairs slew and capacitance.
 top-eco: $(TOP_DIR)/5_5_eco.odb
 
 $(TOP_DIR)/stamps/eco: FORCE | $(TOP_DIR)/5_4_route.odb
@@ -136,7 +136,7 @@ $(TOP_DIR)/5_5_eco.odb: $(TOP_DIR)/stamps/eco
 	@echo "eco: $(TOP)"
 	@start=$$(date +%s); input=$(TOP_DIR)/5_4_route; \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
-		if ! $(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) COMMON=top_common ECO_ROUND=$$round ECO_DB=$$input.odb ECO_SPEF=$$input.spef \
+		if ! $(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) COMMON=top_common ECO_REPAIR_DESIGN=1 ECO_ROUND=$$round ECO_DB=$$input.odb ECO_SPEF=$$input.spef \
 			ECO_OUT=$(TOP_DIR)/5_5_eco_$$round.odb ECO_OUT_SPEF=$(TOP_DIR)/5_5_eco_$$round.spef \
 			$(OPENROAD) flow/eco.tcl > $(TOP_DIR)/logs/eco_$$round.log 2>&1; then \
 			tail -n 30 $(TOP_DIR)/logs/eco_$$round.log; exit 1; \

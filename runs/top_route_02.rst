@@ -51,3 +51,22 @@ last markers, destroys their wires and routes again, twice at most, as the
 ECO stage already does. With ``DROUTE_RESUME`` set, it resumes from the
 database that the first route left, which is how this run went on without
 routing the whole top again.
+
+The first resumed run destroyed the one net's wires and routed again with
+the tree's trunk nets still under their double-spacing rule. Its first
+iteration ended with 1,064 spacing markers (389 on M1, 675 on M2) and the
+second with the same 1,064, so it was stopped: the ECO stage takes that rule
+off before it routes again, for this reason, and the stage now does too.
+The second resumed run (24 min in all, the router's own part 4 min 40 s)
+ended with 0 markers. Extracted, the routed top reads::
+
+    setup_slack_ps_slow 50.8
+    hold_slack_ps_fast 2.3
+    router_violations 0
+    cell_rule_failures 0
+
+The hold figure is the flow's, with the 40 ps more hold uncertainty at the
+partitions' inputs. The ECO stage's first round found nothing to repair::
+
+    round 1 before setup_slow 50.8 hold_slow 28.7 setup_fast 258.3 hold_fast 2.3
+    round 1 clean
