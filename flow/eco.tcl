@@ -33,6 +33,37 @@ proc electrical_misses {} {
     expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
 }
 
+# repair_design judges the wires by estimates, and on the routed top it left
+# an output port buffer 6.4 ps over the slew limit of the extracted wires
+# (top_eco_01). Each pin still over its limit gets its net's driver, a buffer
+# or an inverter, one allowed size up.
+proc upsize_slew_drivers {} {
+    global dont_use hold_only
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set upsized {}
+    foreach {- name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $text] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} { set pin [get_ports -quiet $name] }
+        if {$pin eq ""} { error "slew report names $name, which is neither a pin nor a port" }
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        set inst [get_cells -of_objects $driver]
+        if {![regexp {^(BUF|INV)x(\d+)(f?)_(ASAP7_75t_\w+)$} [get_property $inst ref_name] -> kind size fast flavour]} continue
+        foreach bigger {3 4 5 6 8 10 11 12 13 16} {
+            set name "${kind}x$bigger${fast}_$flavour"
+            if {$bigger <= $size || $name in $dont_use || $name in $hold_only || [string match *_R $name]} continue
+            set cell [get_lib_cells -quiet */$name]
+            if {$cell eq ""} continue
+            replace_cell $inst [lindex $cell 0]
+            lappend upsized "[get_full_name $inst] $name"
+            break
+        }
+    }
+    return $upsized
+}
+
 set before [worst_slacks]
 set misses [expr {$repair_electrical ? [electrical_misses] : 0}]
 puts $report "round $round before [join $before { }][expr {$repair_electrical ? " electrical $misses" : ""}]"
@@ -53,7 +84,10 @@ foreach inst [$block getInsts] {
 # REPAIR
 remove_fillers
 with_blocks_as_cells { global_route -start_incremental }
-if {$repair_electrical} { repair_design -slew_margin 5 -cap_margin 5 -max_utilization $max_utilization }
+if {$repair_electrical} {
+    repair_design -slew_margin 5 -cap_margin 5 -max_utilization $max_utilization
+    foreach entry [upsize_slew_drivers] { puts $report "round $round upsized $entry" }
+}
 repair_timing -setup -setup_margin $setup_margin(route) -max_utilization $max_utilization
 with_hold_buffers { repair_timing -hold -hold_margin $hold_margin(route) -max_utilization $max_utilization }
 

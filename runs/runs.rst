@@ -21,6 +21,9 @@ top_cts_01      scx_top   clock tree   0 (+32.5)  0          0 (+12.6)  n/a     
 top_groute_01   scx_top   global route 0 (+28.3)  0          0 (+10.1)  0        n/a        4,259.8
 top_route_01    scx_top   routed       -4.0       -4.0       0 (+8.1)   0        0          4,259.8
 top_signoff_01  scx_top   sign-off     -12.7 [3]_ -12.7      0          0        38 [4]_    4,259.8
+top_route_02    scx_top   routed       0 (+50.8)  0          0 (+2.3)   0        0          4,266.3
+top_signoff_02  scx_top   sign-off     0 (+50.8)  0          0 (+2.3)   0        0 [2]_     4,266.3
+top_signoff_03  scx_top   sign-off     0 (+50.8)  0          0 (+5.7)   0        0 [2]_     4,266.6
 =============== ========= ============ ========== ========== ========== ======== ========== ==========
 
 .. [1] Standard cells and macros together.
