@@ -69,3 +69,20 @@ skew 55.2 ps, and the port registers within 33.9 ps of the mean: one
 register, the core reset synchronizer's first stage, lies past the tree's
 own 30 ps aim (sign-off's clocks check passes). ``make correlate`` fails on
 layer RC, as recorded in part_correlate_02.
+
+make -k signoff
+---------------
+Afterwards ``make -k signoff SIGNOFF_RUN_JOBS=8`` ran in one go on the same
+build folder, where every stage was up to date, so no stage was rebuilt. It
+ended::
+
+    SIGNOFF PASS scx_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS scx_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    ...
+    layer_rc FAIL fitted values, global route median 18.0% (at most 10%) p95 49.8% (at most 20%)
+    make: *** [mk/correlate.mk:11: correlate] Error 1
+    make: Target 'signoff' not remade because of errors.
+
+Every own check printed the same lines as above, and the top's views were up
+to date. Without ``--record``, the record item is judged and passes, hence
+one more check at each level.

@@ -132,11 +132,12 @@ Known weaknesses:
   a clean start.
 - The partition's hold slack is 8.1 ps at FF; flat, inside the four copies,
   it reads 8.2 ps.
-- `make signoff` has not run in one go. On the final layouts this session ran
-  its parts one by one: the partition's whole sign-off, the top's whole
-  sign-off, and `make -k top-views check-flat check-layout check-scan-final
-  check-reset check-scan correlate correlate-faults` (top_signoff_03). A
-  clean checkout would also rebuild both levels, about 3 h 30 min in all.
+- `make -k signoff` ran in one go on the build folder in which every stage
+  was already up to date (top_signoff_03): both sign-off runs passed
+  (SIGNOFF PASS, 28 checks for `scx_part` and 30 for `scx_top` without
+  `--record`), every own check passed and failed on its planted faults, and
+  make ended with an error only at the layer RC miss. It has not rebuilt both
+  levels from an empty folder in one go, which takes about 3 h 30 min.
 - The top's global route takes the partition master as a plain cell while the
   router builds its grid, because the router blocks every layer over a
   hardened block (top_groute_01). A later router that changes this behaviour
