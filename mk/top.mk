@@ -166,9 +166,11 @@ $(TOP_DIR)/6_final.odb: $(TOP_DIR)/stamps/final
 $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.v: $(TOP_DIR)/6_final.odb
 
 # LAYOUT PICTURE
+# The partitions and the beat buffer macros are outlined and named.
 top-picture: $(TOP_DIR)/6_final.gds
 	klayout -zz -rd gds=$(TOP_DIR)/6_final.gds -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
-		-rd png=runs/$(TOP)_layout.png -r flow/layout_picture.py
+		-rd outline="$(PART) fakeregfile_128x64" -rd macro_lef=$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+		-rd width=800 -rd png=runs/$(TOP)_layout.png -r flow/layout_picture.py
 
 # HAND-OFF VIEWS
 # The top's abstract and a timing model for each corner, each from a session
