@@ -1,14 +1,17 @@
-set work [expr {[info exists ::env(CORRELATE_DIR)] ? $::env(CORRELATE_DIR) : "$::env(BUILD_DIR)/correlate"}]/margins
+set work [expr {[info exists ::env(CORRELATE_DIR)] ? $::env(CORRELATE_DIR) : "$::env(BUILD_DIR)/correlate"}]/margins_$::env(DESIGN)
 set endpoint_count 500
 array set p95_limit {cts 40 grt 25}
 array set stage_db {routed 6_final.odb cts 5_2_cts.odb grt 5_3_grt.odb}
 
 # STAGE SESSIONS
-# Each stage is timed in its own session at the slow corner alone. Slack is
-# read without margin, with the clock tree propagated.
+# Each stage is timed in its own session, at the slow corner alone where the
+# level's set-up allows it. The top's set-up reads both corners, and setup
+# slack is then the worse of the two. Slack is read without margin, with the
+# clock tree propagated. COMMON names the set-up, the partition's by default.
 if {[info exists ::env(CORRELATE_STAGE)]} {
     set stage $::env(CORRELATE_STAGE)
-    source flow/common.tcl
+    source flow/[expr {[info exists ::env(COMMON)] ? $::env(COMMON) : "common"}].tcl
+    if {$top ne $::env(DESIGN)} { error "the set-up is for $top, not $::env(DESIGN)" }
     foreach file [list $out/$stage_db($stage) $out/6_final.spef] {
         if {![file exists $file]} { error "$file is missing" }
     }
@@ -91,7 +94,7 @@ unset ::env(CORRELATE_STAGE)
 
 lassign [read_slacks routed] routed_worst routed
 if {[dict size $routed] != $endpoint_count} { error "[dict size $routed] routed endpoints, $endpoint_count needed" }
-set fd [open $work/../margins.txt w]
+set fd [open $work/../margins_$::env(DESIGN).txt w]
 set failed 0
 puts $fd "routed worst_slack_ps $routed_worst endpoints [dict size $routed] slack_range_ps [format %.1f [tcl::mathfunc::min {*}[dict values $routed]]] [format %.1f [tcl::mathfunc::max {*}[dict values $routed]]]"
 foreach stage {cts grt} {
@@ -103,7 +106,7 @@ foreach stage {cts grt} {
     set pass [expr {$p95 <= $p95_limit($stage)}]
     if {!$pass} { set failed 1 }
     puts $fd "$stage worst_slack_ps $worst mean_offset_ps [format %.1f $mean] p95_abs_difference_ps [format %.1f $p95] margin_ps [format %.1f [expr {max($mean, 0)}]]"
-    puts "margins [expr {$pass ? "PASS" : "FAIL"}] $stage p95 [format %.1f $p95] ps (at most $p95_limit($stage) ps), mean offset [format %+.1f $mean] ps, margin [format %.1f [expr {max($mean, 0)}]] ps"
+    puts "margins [expr {$pass ? "PASS" : "FAIL"}] $::env(DESIGN) $stage p95 [format %.1f $p95] ps (at most $p95_limit($stage) ps), mean offset [format %+.1f $mean] ps, margin [format %.1f [expr {max($mean, 0)}]] ps"
 }
 close $fd
 exit $failed
