@@ -1,7 +1,8 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
-include $(sort $(wildcard mk/*.mk))
+include $(sort $(filter-out mk/handoff.mk,$(wildcard mk/*.mk)))
+include mk/handoff.mk
 
 .PHONY: help
 help:
