@@ -40,7 +40,20 @@ def plain(name):
 
 # SPEF
 # Coupling capacitance is taken to ground at the net's own node, as the flow
-# reads the extraction.
+# reads the extraction. OpenRCX writes either node first, so the own node is
+# the one on the net's resistor network.
+def ground_coupling(name, net, path):
+    nodes = {node for node1, node2, _ in net["res"] for node in (node1, node2)}
+    for node1, node2, value in net.pop("coupling"):
+        if node1 in nodes or (node2 not in nodes and node1.startswith(name + ":")):
+            own = node1
+        elif node2 in nodes or node2.startswith(name + ":"):
+            own = node2
+        else:
+            raise SpefError(f"{path}: net {name}: coupling between {node1} and {node2} has no own node")
+        net["caps"][own] = net["caps"].get(own, 0.0) + value
+
+
 def read_spef(path, wanted):
     names = {}
     nets = {}
@@ -68,11 +81,13 @@ def read_spef(path, wanted):
                 section = "map"
             elif line.startswith("*D_NET"):
                 name = resolve(line.split()[1])
-                net = {"caps": {}, "res": []} if name in wanted else None
+                net = {"caps": {}, "res": [], "coupling": []} if name in wanted else None
                 if net is not None:
                     nets[name] = net
                 section = None
             elif line.startswith("*END"):
+                if net is not None:
+                    ground_coupling(name, net, path)
                 net = None
             elif line.startswith("*CAP"):
                 section = "cap"
@@ -90,18 +105,20 @@ def read_spef(path, wanted):
                     continue
                 if section == "cap":
                     if len(fields) == 3:
-                        node, value = resolve(fields[1]), float(fields[2])
+                        node = resolve(fields[1])
+                        net["caps"][node] = net["caps"].get(node, 0.0) + float(fields[2]) * cap_scale
                     elif len(fields) == 4:
-                        node, value = resolve(fields[1]), float(fields[3])
+                        net["coupling"].append((resolve(fields[1]), resolve(fields[2]), float(fields[3]) * cap_scale))
                     else:
                         raise SpefError(f"{path}: unparsed capacitance: {line.strip()}")
-                    net["caps"][node] = net["caps"].get(node, 0.0) + value * cap_scale
                 else:
                     if len(fields) != 4:
                         raise SpefError(f"{path}: unparsed resistance: {line.strip()}")
                     net["res"].append((resolve(fields[1]), resolve(fields[2]), float(fields[3]) * res_scale))
     if cap_scale is None or res_scale is None:
         raise SpefError(f"{path}: no *C_UNIT or *R_UNIT")
+    if any("coupling" in net for net in nets.values()):
+        raise SpefError(f"{path}: a net has no *END")
     missing = [name for name in wanted if name not in nets]
     if missing:
         raise SpefError(f"{path}: {len(missing)} nets missing, the first {missing[0]}")
