@@ -25,3 +25,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.040]
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"            # frozen rectangle, 107.136 x 92.880 um, from 53% starting utilization
+max = 9951

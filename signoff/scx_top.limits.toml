@@ -76,3 +76,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_batch_cycles"      # FIGURE batch_cycles from the sustained workload
 max = 1000
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"            # bounding box of the frozen L outline, 366.768 x 203.760 um
+max = 74733
