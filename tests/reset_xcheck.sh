@@ -8,18 +8,26 @@ cd "$root"
 trap 'echo "reset_xcheck: CANNOT RUN, line $LINENO of tests/reset_xcheck.sh failed"; exit 2' ERR
 
 patch_file=""
-if [ "${1:-}" = "--patch" ]; then
-  patch_file=${2:?--patch needs a file}
-elif [ $# -gt 0 ]; then
-  echo "usage: tests/reset_xcheck.sh [--patch FILE]" >&2
-  exit 2
-fi
+build=""
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --patch) patch_file=${2:?--patch needs a file}; shift 2 ;;
+    --build) build=${2:?--build needs a folder}; shift 2 ;;
+    *) echo "usage: tests/reset_xcheck.sh [--patch FILE] [--build FOLDER]" >&2; exit 2 ;;
+  esac
+done
 
 case_name=rtl
 if [ -n "$patch_file" ]; then
   case_name=$(basename "$patch_file" .patch)
 fi
-build=build/checks/reset/$case_name
+build=${build:-build/checks/reset/$case_name}
+
+# The build folder is removed below, so it must lie under build/checks.
+case "$build" in
+  build/checks/?*|"$root"/build/checks/?*) ;;
+  *) echo "reset_xcheck: CANNOT RUN, build folder $build is not under build/checks"; exit 2 ;;
+esac
 rm -rf "$build"
 mkdir -p "$build"
 start=$(date +%s)
