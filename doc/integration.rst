@@ -2,10 +2,51 @@ Kerrville-SCX integration notes
 ===============================
 
 Kerrville-SCX is delivered as one hard block, ``scx_top``, with four copies of
-the hardened partition ``scx_part`` inside it. Chip integration sees the
-ports of ``scx_top`` only. What happens at those ports is given in the
-interface specification. These notes cover what the chip around the block
-must provide.
+the hardened partition ``scx_part`` and four beat-buffer macros inside it. The
+chip sees the ports of ``scx_top`` only, and what happens at them is given in
+the interface specification. These notes cover what the buffer chip around
+the block must provide and what the block hands over.
+
+Each figure names the run that made it. Most come from the signed-off layouts
+of part_signoff_03 and top_signoff_03. A full release build is in progress,
+and the insertion delay, the hold buffer counts, the power and the drop will
+be taken again from its runs. Figures that rest on the SRAM macros'
+typical-only views are estimates.
+
+Ports and budgets
+-----------------
+
+A budget is the time left to the chip outside the block, given as an input
+or output delay on the port's clock. It is counted from the clock at the
+block's own registers, because sign-off's constraints take the register
+nearest the mean arrival of each domain as the reference. Every minimum delay
+is 0, so an input must not change before the clock edge at those registers.
+
+=================== ================================= ======= ============ ============
+interface           ports                             clock   func         shift
+=================== ================================= ======= ============ ============
+stream              ``s_axis_*``                      clk     0.5 ns       2.5 ns
+write ports         ``mk_axi_*`` (k = 0 to 3)         clk     0.625 ns     2.5 ns
+APB and interrupt   ``p*``, ``irq``                   pclk    4 ns         2.5 ns
+scan, core chains   ``scan_in``, ``scan_out`` [0:2],  clk     0.625 ns     2.5 ns
+                    [4:19]
+scan, APB chain     ``scan_in[3]``, ``scan_out[3]``   pclk    5 ns         2.5 ns
+scan enable         ``scan_en``                       none    held at 0    held at 1
+resets              ``rst_n``, ``presetn``            own     1.25 ns to   1.25 ns to
+                                                              synchronizer synchronizer
+=================== ================================= ======= ============ ============
+
+Each budget applies in and out. The write-port budget includes the B
+responses. Shift runs every clock at 10 ns. The scan ports are not shifted in
+functional mode, but they stay wired, so they keep half their domain's
+period there.
+
+The budgets assume that every input is driven by ``BUFx2_ASAP7_75t_R``, each
+clock by ``BUFx4_ASAP7_75t_R``, and that every output drives 4 fF. A weaker
+driver or a larger load must be checked against the block's Liberty views.
+
+The reset inputs are asynchronous. Each reaches only its own synchronizer,
+within one core period (1.25 ns) and with no hold check.
 
 Fixed AXI attributes
 --------------------
@@ -28,71 +69,253 @@ Every write carries the same ID, so the channel controller must apply writes
 in the order of their AW handshakes. Two writes to one line in one batch rely
 on that order for the later element to win in memory.
 
-Clocks and resets
------------------
+Clocks
+------
 
-* ``clk`` is 800 MHz and ``pclk`` 100 MHz. They are asynchronous, and both
-  must run during either reset.
+``clk`` is 800 MHz and ``pclk`` 100 MHz. They are asynchronous, and both must
+run during either reset. In shift both run at 10 ns.
+
+The port budgets hold only if the chip's tree drives ``clk`` and ``pclk``
+early by the block's insertion delay, so that the block's registers clock
+together with the chip's own. The mean register arrival is the figure to
+meet. Sign-off reads it from the clock pin to the block's registers
+(top_signoff_03):
+
+===================================== ================= ========= =================
+figure                                SS                TT        FF
+===================================== ================= ========= =================
+``clk``, mean register arrival        522.4 ps          395.8 ps  325.4 ps
+``clk``, registers                    501.1 to 556.3 ps           310.6 to 351.3 ps
+``clk``, skew                         55.2 ps                     40.7 ps
+``pclk``, mean register arrival       127.4 ps          93.2 ps   74.7 ps
+``pclk``, registers                   124.4 to 131.2 ps           72.2 to 78.8 ps
+===================================== ================= ========= =================
+
+The means are sign-off's clock arrival figures. The register ranges and skew
+come from the finish stage's clock report of the same layout, which has no
+typical corner. The top's Liberty views give the clock pins' tree paths for
+a tree builder that reads them: for ``clk`` at most 566.9 ps at the slow
+corner and 358.2 ps at the fast, for ``pclk`` 134.5 ps and 80.5 ps (rising
+edge, top_signoff_03).
+
+The ``clk`` delay is long because each partition brings its own tree of
+about 246 ps, so the top drives the partitions' clock pins at 234.5 to
+253.0 ps at SS and its own registers later to match. Hold repair after the
+top's tree added 5,325 buffers, and global route 74 more (top_route_02).
+
+Resets
+------
+
+============ ================================ =====================================
+reset        minimum length                   resets
+============ ================================ =====================================
+``rst_n``    4 ``pclk`` periods (32 ``clk``)  the core, and the AXI side of the
+                                              stream and the four write ports
+``presetn``  4 ``pclk`` periods               the APB side only
+============ ================================ =====================================
+
 * ``rst_n`` is also the AXI reset of the stream source and of the four
   channel controllers. They must reset with it, because the block drops any
   half-done transfer.
-* ``rst_n`` must stay low for at least four ``pclk`` periods, and
-  ``presetn`` for at least four ``pclk`` periods.
-* After ``rst_n`` rises, the block clears its counter memories for about 70
-  ``clk`` cycles. Beats are accepted during that time and wait in the beat
-  buffer.
+* After ``rst_n`` rises, the block clears its counter memories for 64 cycles
+  behind the synchronizer, about 70 ``clk`` cycles in all. Beats are accepted
+  from the 5th ``clk`` edge and wait in the beat buffer.
 * ``irq`` is a level in the ``pclk`` domain.
+
+The interface specification, section Resets, gives what each reset does at
+the ports.
+
+Outline and pins
+----------------
+
+The block is an L in a box of 366.768 x 203.760 um, with a die area of
+62,958 um2. The notch runs from (238.356, 112.068) um to the north-east
+corner at (366.768, 203.760) um. It belongs to the CXL transaction layer and
+is kept free of rows, cells, routing on every layer, pins and the power grid
+of this block (floorplan of top_signoff_03, derived in top_floorplan_01).
+
+Pin positions, from the top's LEF abstract (top_signoff_03):
+
+============================== ====== ===== ============================
+pins                           edge   layer position (um)
+============================== ====== ===== ============================
+``scan_en``, ``scan_in``,      west   M4    y 86.928 to 90.792
+``scan_out``
+``clk``, ``rst_n``             west   M4    y 101.808 to 101.928
+``pclk``, ``presetn``, APB,    west   M4    y 111.216 to 119.208
+``irq``
+stream lane 1                  west   M4    y 128.544 to 135.384
+stream lane 0, TVALID,         west   M4    y 145.200 to 152.328
+TREADY, TLAST
+stream lane 3                  west   M4    y 174.144 to 180.984
+stream lane 2                  west   M4    y 190.944 to 197.784
+write port 0                   south  M3    x 57.636 to 101.646
+write port 1                   south  M3    x 130.644 to 174.654
+write port 2                   south  M7    x 149.952 to 227.168
+write port 3                   south  M3    x 291.888 to 335.898
+``VDD``, ``VSS``               top    M9    51 straps each
+============================== ====== ===== ============================
+
+* A west pin is 48 x 24 nm, two M4 tracks apart, and reaches 48 nm into the
+  die, because the rule deck wants M4 at least 44 nm wide along the track.
+* Write ports 0, 1 and 3 stand under their partition's own pins. Channel 1
+  comes out in mirrored order, because ``u_part1`` is mirrored.
+* Channel 2 runs over ``u_part1`` on M7, the only layer that the partition
+  leaves free, and its pins are spread over 77.2 um.
+* The stream lanes sit level with their beat-buffer macros, and the clock
+  and reset pins at the channel between the two partition rows.
+
+Power
+-----
+
+The supply pins are the M9 straps of ``VDD`` and ``VSS``, 2.0 um wide and
+running north-south, one pair every 7.143 um. The grid is fed from VDD and VSS
+bumps on a 50 um lattice for each rail, VDD from (15, 17) um and VSS from
+(40, 42) um, so each rail is offset from the other by 25 um in both
+directions. Bumps are 16 um pads, 1 um clear of the outline and the notch,
+which leaves 24 VDD and 22 VSS bumps (top_pdn_01). The chip's bump map must
+place a bump of each rail at those points. Sign-off's drop analysis holds the
+supply ideal at nine points under each bump.
+
+The static drop limit of 2.5% per rail is shared between the levels, because
+their drops add: 1.5% at the top and 1.0% inside each partition. The
+figures are estimates, because the macros' power comes from their
+typical-only views:
+
+============ ====== ================================ ================================ ===============
+level        share  VDD                              VSS                              run
+============ ====== ================================ ================================ ===============
+``scx_top``  1.5%   1.06% (7.41 mV at ``u_part3``)   1.11% (7.74 mV at ``u_part1``)   top_signoff_03
+``scx_part`` 1.0%   0.45%                            0.50%                            part_signoff_03
+sum          2.5%   1.51%                            1.61%
+============ ====== ================================ ================================ ===============
+
+The drop is counted from the bumps, so the drop in the package and the bumps
+comes on top of it and belongs to the chip.
+
+Power estimate
+--------------
+
+Sign-off's power check takes its activity from the bench's workload test
+(``test=workload``, seed 1), 16,041 ns of functional traffic with ``clk`` at
+1.25 ns and ``pclk`` at 10 ns, and reports at the typical corner. That
+simulation has no cell delays, so glitch power is left out. Each partition
+counts with the power of its own sign-off run. The beat-buffer macros take
+what their typical-only Liberty gives (4.4 mW each on this workload) plus the
+1.0 mW a macro that sign-off's limits add. The whole figure is an estimate.
+
+================================== ========== ===============
+item                               power      run
+================================== ========== ===============
+``scx_top``, total                 132.6 mW   top_signoff_03
+four partitions, 26.3 mW each      105.2 mW   part_signoff_03
+four beat-buffer macros            21.8 mW    top_signoff_03
+top's own cells                    5.7 mW     top_signoff_03
+of which the clock network         2.8 mW     top_signoff_03
+================================== ========== ===============
+
+Inside a partition, 22.2 mW of the 26.3 mW is in its five macros
+(part_signoff_03). The workload takes 2,127 nJ in all.
 
 Test
 ----
 
 ``scan_en`` is 0 in functional use. Shift runs every clock at 10 ns with
-``scan_en`` at 1. There are 20 chains. Chains 0 to 3 are the top's own and
-chains 4k+4 to 4k+7 belong to ``u_partk``. The kit's scan flop has only an
-inverted output, so data inverts along a chain. The shift simulation gives
-the inversion of each chain.
+``scan_en`` at 1. Chains never mix clock domains. The kit's scan flop has
+only an inverted output, so data inverts along a chain, and the shift
+simulation gives the inversion of each chain.
 
-Floorplan
----------
+================== ============ ======= ============================ ===============
+chains             owner        clock   flops a chain                run
+================== ============ ======= ============================ ===============
+0 to 2             ``scx_top``  clk     1,694                        top_signoff_03
+3                  ``scx_top``  pclk    66                           top_signoff_03
+4k+4 to 4k+7       ``u_partk``  clk     1,072, 1,072, 1,072, 1,071   part_signoff_03
+================== ============ ======= ============================ ===============
 
-The block is an L. The north-east notch (35% of the width by 45% of the
-height) belongs to the CXL transaction layer and is kept free of rows, cells,
-routing on every layer, pins and the power grid of this block. The stream,
-APB, clock, reset and test pins are on the west edge. The write ports are on
-the south edge, channel 0 in the west to channel 3 in the east.
+That is 22,296 scan flops, 5,148 of the top's own and 4,287 in each
+partition, as the chain trace of ``make handoff`` reads them. The shift test
+on the final top passed every chain with 3,452 shifts and no mismatch or
+unknown (top_signoff_03).
 
-Power
------
-
-The top's grid is on M8 and M9, fed by VDD and VSS bumps on a 50 um pitch for
-each rail, offset by 25 um. The chip's bump map must place a bump of each
-rail at those points. The block is designed for at most 1.5% static drop at
-the top and 1.0% inside each partition.
-
-Port timing
------------
-
-================== ======================== =================================
-interface          budget left to the chip  notes
-================== ======================== =================================
-stream             0.5 ns in and out        referenced to ``clk``
-write ports        0.625 ns in and out      B responses included
-APB and ``irq``    4 ns in and out          referenced to ``pclk``
-================== ======================== =================================
+The longest chain sets the number of shift cycles per pattern. That is the
+top's 1,694, or 16.9 us a pattern at the 10 ns shift clock, against 1,072
+cycles (10.7 us) for the partitions' chains. The top's 5,082 flops on
+``clk`` could be split over five chains of about 1,017 to match the
+partitions', which would cut the shift time per pattern by 37%. That takes one
+more scan input and output, because the ``pclk`` chain cannot take ``clk``
+flops. The split has not been made.
 
 Hand-off views
 --------------
 
-``make signoff`` builds the views from a clean checkout. For the partition
-they are the GDS, the LEF abstract, Liberty at the slow, typical and fast
-corners, the final netlist and the SPEF, whose one extraction serves every
-corner. For the top they are the GDS, with the partitions' layouts merged,
-the final netlist, the SPEF, the LEF abstract and Liberty at the slow and
-fast corners (``make top-views``, under ``build/scx_top/views``). The SDC of
-each mode is in ``constraints/``. Each Liberty view is written one corner a
-session, since a session with several corners gives the fast view the slow
-clock-to-output, and with ideal port drivers, since the model would count a
-driver into every arc. The top's models are timed through the partition's
-views; flat timing of the two netlists (``tests/flat_timing.sh``) is the
-reference across the boundary. Figures that rest on the SRAM views are
-estimates, because the kit gives them at the typical corner only.
+``make handoff`` packages both levels into ``build/handoff`` and is the last
+step of ``make signoff``. It copies or derives every file from the finish
+stage's results and the views, and runs no flow stage.
+
+=============== ================================== ==================================
+view            ``scx_part``                       ``scx_top``
+=============== ================================== ==================================
+GDS             its own layout                     with the partitions' layouts merged
+netlist         final                              final
+LEF             abstract                           abstract
+Liberty         slow, typical, fast                slow, fast
+SPEF            under slow, typical and fast       under slow and fast
+SDC             func, shift                        func, shift, and the crossings
+                                                   file that both source
+scan chains     4 chains, traced                   20 chains, traced
+=============== ================================== ==================================
+
+``MANIFEST.json`` gives for every file its level, kind, corner or mode,
+source, run, stamp hash, size and SHA-256, with the commit that packaged it.
+``make handoff`` checks the package against the expected list, and the check
+must fail on a copy with a SPEF missing, an SDC emptied and an entry dropped,
+and the chain trace on a partition with a lost scan input.
+
+* The SPEF is one OpenRCX extraction with the kit's only rule set, at one
+  process corner. It is delivered under every corner's name, so the wire RC
+  does not change between corners.
+* Each Liberty view is written in a session of its own corner, since a
+  session with several corners gives the fast view the slow clock-to-output,
+  and with ideal port drivers, since the model would count a driver into
+  every arc. The top's models are timed through the partition's views. Flat
+  timing of the two netlists (``tests/flat_timing.sh``) is the reference
+  across the boundary.
+* The SDC files are the ones sign-off reads. The mode files source the
+  sign-off installation's SDC procedures to find their reference register,
+  and those procedures are not in the package. Without them the chip must
+  set each port delay against the register pin that sign-off chose.
+* The SRAM macros' cells in both GDS files are empty, because the kit has no
+  layout for them.
+* The last package holds the layouts of part_signoff_03 and top_signoff_03
+  and was made from a checkout with uncommitted changes, as its manifest
+  records. It will be made again from the release build.
+
+What rests on estimates
+-----------------------
+
+The kit gives the 24 SRAM macros typical-corner Liberty only. These figures
+rest on it and are estimates:
+
+* Timing through the macros, at every corner, under a 10% derate instead of
+  5%.
+* The power of the macros and of the block, and with it the drop at both
+  levels.
+* The beat buffer relies on the macro holding its read data while its read
+  enable is low. Our macro model does this, and the kit gives no model of its
+  own to confirm it.
+
+LVS traces the metal to the pins, because the kit has no device deck.
+
+Open items
+----------
+
+* The top's LEF abstract obstructs every layer over the whole box, the notch
+  included, because the abstract writer blocks each occupied layer over the
+  block's rectangle. The layout keeps the notch free, but a placer or router
+  that reads the abstract will not use it. The obstruction must be cut to
+  the L before the chip places the CXL transaction layer there.
+* The top has no typical Liberty view, because its flow reads the slow and
+  fast corners only.
+* The top's shift time could be cut by splitting its ``clk`` chains, as
+  above.
