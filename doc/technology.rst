@@ -1,0 +1,223 @@
+Kerrville-SCX technology set-up
+===============================
+
+The flow runs on the ASAP7 kit as installed under
+``$FLOW_HOME/platforms/asap7``. Nothing of the kit is copied into the
+repository or edited. Our set-up narrows the cells that the tools may pick
+and adds margin to what each stage repairs to. It never changes a cell, a
+layer or a rule, so the kit's Liberty, LEF, RC and rule decks apply to our
+layouts as they stand. Two further scripts compare the flow's wire estimates
+and stage slack with the extraction of the routed layouts, and write the
+fitted layer values that the flow reads.
+
+Cell lists and Liberty
+----------------------
+
+``make tech`` runs ``tech/setup.tcl`` into ``build/tech``. It reruns when the
+script or the listing of the kit's Liberty and LEF folders changes.
+
+================= ================================================ ========
+output            contents                                         entries
+================= ================================================ ========
+``lib/CORNER/``   plain copies of the LVT and SLVT Liberty of the  33
+                  AO, INVBUF, OA, SIMPLE and SEQ families, and the
+                  RVT INVBUF view for the port drivers, at the
+                  slow, typical and fast corners
+``dont_use``      see below                                        204
+``clock_cells``   LVT ``BUFx4`` to ``BUFx24``, ``CKINVDC*`` and    26
+                  ``ICGx*``
+``hold_cells``    LVT ``HB1xp67`` to ``HB4xp67`` and ``BUFx2``     5
+``tie_cells``     LVT ``TIEHIx1`` and ``TIELOx1``                  2
+``tech.tcl``      the kit's LEF, Liberty, track and RC files by
+                  path, the site and tap cell, every list, and
+                  ``hold_only`` (every ``HB*`` cell)
+================= ================================================ ========
+
+The counts are those of the last build. The Liberty copies are unzipped,
+because ABC reads no gzip, and nothing in them is edited.
+
+The don't-use list bars:
+
+* ``DFFHQx4`` and ``DFFLQx4``, which have no scan twin
+* falling-edge flops, flops with asynchronous set or reset, and latches,
+  none of which the design uses
+* the thin ``x1p*`` and ``xp*`` cells, as the kit's own flow does for pin
+  access, except the ``HB*`` delay cells
+* SLVT flops, scan flops and clock gates, so that every sequential and clock
+  cell is LVT
+* every cell of the RVT view, which is read only for the constraints' port
+  drivers
+
+The delay cells stay barred (``hold_only``) until hold repair, which then
+takes them from the hold list. The script stops when a pattern matches no
+cell of the kit, when a corner has other than one library for a family, and
+when a cell is both listed for use and barred.
+
+Every entry removes a choice. The tools then pick from a subset of the
+kit's cells, each unchanged, so the kit's decks still apply.
+
+Margins
+-------
+
+``tech/margins.tcl`` is read by every stage. Each stage repairs to this
+much slack over the SDC, to cover what its estimate misses against routed
+and extracted timing. Sign-off reads the SDC without them.
+
+============= =============== ==============
+stage         setup (ps)      hold (ps)
+============= =============== ==============
+synthesis     150
+placement     60
+clock tree    40              15
+global route  25              10
+routed        0               5
+============= =============== ==============
+
+The same file caps repair at 70% utilization and the SLVT share at 32% of
+the cells. A margin only tightens a stage's target, so it too leaves the
+kit's decks in force.
+
+Layer RC (requirement 7)
+------------------------
+
+``tech/fit_layer_rc.tcl`` with ``tech/wire_delay.py`` fits one resistance
+and capacitance a routing layer so that the global-route estimate matches
+the extraction. The limit is 10% error at the median and 20% at the 95th
+percentile on the wire delay of the 2,000 longest nets, judged on the whole
+engine.
+
+* Each level runs in its own OpenROAD session on ``6_final.odb`` with the
+  kit's values alone, and the slow corner's estimates are kept.
+* The 2,000 longest routed signal nets are taken over the whole engine. A
+  partition net counts once for each copy that the top places.
+* The nets are estimated from the routing guides, then again with each
+  signal layer's resistance and then its capacitance doubled, which splits
+  every estimated element into its layers.
+* ``tech/wire_delay.py`` reads ``6_final.spef`` and takes the Elmore delay
+  from the driver to the sink that is slowest in the extraction, with every
+  coupling capacitance grounded at the net's own node. It fits capacitance on
+  each net's wire capacitance and resistance on its delay.
+* The nets are estimated again with the fitted values, and the engine's
+  figure decides. The figures with each net counted once and for each level
+  alone are printed beside it.
+
+M1 and the vias keep the kit's values. The fit also gives a single wire
+value for the placement estimate, which is reported and not held to the
+limit.
+
+The result is ``tech/layer_rc.tcl``, written by ``make layer-rc`` and
+committed with a first line that names its generator. The flow reads it
+through ``set_wire_estimates`` in ``flow/common.tcl`` and
+``flow/top_common.tcl``, at every stage that estimates parasitics. The
+procedure sources the kit's ``setRC.tcl``, then the fitted file, then puts
+the clock wire on M5, and the top also gives M8 and M9 their grid
+resistance. The fit itself calls it without the fitted file, so it always
+starts from the kit. The layouts of part_signoff_03 and top_signoff_03 were
+built with the kit's values, and the release build is the first to read the
+fit.
+
+================= ================================== ============== ===============
+run               scope                              kit values     fitted
+================= ================================== ============== ===============
+part_correlate_01 partition of part_route_01         18.9% / 80.4%  17.8% / 48.4%
+part_correlate_02 partition of part_signoff_03       18.5% / 90.7%  18.0% / 49.8%
+part_correlate_03 whole engine                       20.9% / 115.3% 24.8% / 57.9%
+part_correlate_04 whole engine, coupling at own node 14.3% / 49.7%  12.8% / 41.4%
+================= ================================== ============== ===============
+
+Figures are median and 95th percentile at the global route. Every run
+misses the limit, and the miss is listed in ``signoff/pending``. In
+part_correlate_04 the median is close, but the tail is held by the per-net
+difference between the global and the detailed route (on 74 partition nets
+the guides are 11.5% longer at the median and 39.6% at the 95th
+percentile), which no value per layer can follow. Closing it needs a change
+in routing and a new route of both levels.
+
+Stage margins (requirement 8)
+-----------------------------
+
+``tech/correlate_margins.tcl`` checks that the slack a stage sees stays close
+to the routed slack. It times each level in three sessions, at the slow
+corner where the level's set-up allows it:
+
+============= ================== ============================ ================
+stage         database           parasitics                   limit (p95)
+============= ================== ============================ ================
+routed        ``6_final.odb``    ``6_final.spef``
+clock tree    ``5_2_cts.odb``    placement estimate           40 ps
+global route  ``5_3_grt.odb``    global-route estimate        25 ps
+============= ================== ============================ ================
+
+The 500 worst routed setup endpoints are read at every stage without margin,
+with the clock tree propagated. The offset is the stage's slack less the
+routed slack. The check judges the 95th percentile of its absolute value, and a
+positive mean offset is the margin that the stage would need. The stage
+sessions take the wire values as the flow has them, so from the release
+build on they include the fit. ``LAYER_RC`` names another file to read
+over them.
+
+================= ========== ========================= ===========================
+run               level      clock tree, p95 / mean    global route, p95 / mean
+================= ========== ========================= ===========================
+part_correlate_01 scx_part   8.3 / -0.3 ps             9.6 / -2.3 ps
+part_correlate_02 scx_part   12.1 / +6.4 ps            8.2 / +1.0 ps
+part_correlate_04 scx_part   12.1 / +6.4 ps            8.2 / +1.0 ps
+part_correlate_04 scx_top    67.1 / +10.5 ps           94.7 / -3.5 ps
+================= ========== ========================= ===========================
+
+The partition passes, and the top fails both stages (first seen in
+part_correlate_03, with the kit's values). The top's set-up reads the slow
+and fast corners together, so its slack is the worse of the two, while the
+partition's sessions read the slow corner alone. The cause of the top's
+spread has not been followed. No top correlation run has been recorded since.
+
+Bad input
+---------
+
+``make correlate-faults`` triples every fitted resistance and capacitance
+and runs both checks on that file. The layer RC check must exit with a
+failure, and the margin check must fail at both stages of every level. In
+part_correlate_04 all of them failed, the layer RC at 501.4% and 861.8%.
+Because the top's margins fail without the fault too, its fault run shows
+only that the check still runs on a bad input there.
+
+Running them on a new block
+---------------------------
+
+Nothing in ``tech/`` is edited for a new block. It supplies:
+
+* Its design name, ``NAME``.
+* Its flow set-up. A flat block has ``flow/NAME.tcl``, which
+  ``flow/common.tcl`` reads, setting ``top`` to ``NAME``, ``macros``,
+  ``signal_layers``, ``clock_layers`` and ``flow_sdc``. A block with hardened
+  sub-blocks has a set-up of its own in the manner of
+  ``flow/top_common.tcl``, which sets the same and also defines
+  ``set_wire_estimates`` with its ``fitted`` argument.
+* The routed results under ``build/NAME`` (``6_final.odb`` and
+  ``6_final.spef``) and the stage databases ``5_2_cts.odb`` and
+  ``5_3_grt.odb``.
+* At least 2,000 routed signal nets and 500 timed endpoints at each level.
+
+Each level must start from the same kit values. A set-up like the top's also
+takes its sub-block's views from ``PART_LEF``, ``PART_LIB_SLOW`` and
+``PART_LIB_FAST``, which the make targets set to the partition's.
+
+============================ ================================== ==============================
+make variable                default                            meaning
+============================ ================================== ==============================
+``CORRELATE_LEVELS``         ``scx_top:top_common``             each level as
+                             ``scx_part:common``                ``design:set-up``, the top first
+``CORRELATE_DIR``            ``build/correlate``                results and the fitted file
+============================ ================================== ==============================
+
+For example::
+
+    make correlate CORRELATE_LEVELS="NAME:common" CORRELATE_DIR=build/correlate_NAME
+    make correlate-faults CORRELATE_LEVELS="NAME:common" CORRELATE_DIR=build/correlate_NAME
+
+``make correlate`` runs the layer RC check on the listed levels together and
+the margin check on each, at four threads, and changes no database. Its
+fitted file stays in ``CORRELATE_DIR``. ``make layer-rc`` writes
+``tech/layer_rc.tcl`` itself, which every level of every block on this flow
+reads, so it is run only with the levels whose fit the flow is meant to
+carry.
