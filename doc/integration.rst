@@ -32,8 +32,6 @@ scan, core chains   ``scan_in``, ``scan_out`` [0:2],  clk     0.625 ns     2.5 n
                     [4:19]
 scan, APB chain     ``scan_in[3]``, ``scan_out[3]``   pclk    5 ns         2.5 ns
 scan enable         ``scan_en``                       none    held at 0    held at 1
-resets              ``rst_n``, ``presetn``            own     1.25 ns to   1.25 ns to
-                                                              synchronizer synchronizer
 =================== ================================= ======= ============ ============
 
 Each budget applies in and out. The write-port budget includes the B
@@ -45,8 +43,9 @@ The budgets assume that every input is driven by ``BUFx2_ASAP7_75t_R``, each
 clock by ``BUFx4_ASAP7_75t_R``, and that every output drives 4 fF. A weaker
 driver or a larger load must be checked against the block's Liberty views.
 
-The reset inputs are asynchronous. Each reaches only its own synchronizer,
-within one core period (1.25 ns) and with no hold check.
+The reset inputs are asynchronous and have no budget at the boundary. Inside
+the block each reaches only its own synchronizer, within one core period
+(1.25 ns) and with no hold check.
 
 Fixed AXI attributes
 --------------------
