@@ -67,33 +67,28 @@ The reference comparison was seen to fail on a fault (``hold_valid`` in
 Misses
 ------
 
-The 19 faults still missed fall into four classes. They stay listed here.
+The 19 faults still missed fall into five classes. They stay listed here.
 
-================================================ ===============================================
-faults                                           reason
-================================================ ===============================================
-``bin_counter`` ``read_valid``, ``data_valid``,  Pipeline valids that the known inputs refill
-``update_valid``, ``landed_valid``,              within a few edges of release. A stale counter
-``older_valid``; ``scatter`` ``read_valid``,     update or staging write lands before the clear
-``data_valid``, ``request_valid``,               of the counter memories, or before the next
-``wait_valid``; ``prefix_scan``                  batch rewrites that staging word, so no value
-``pointer_valid``                                that is read later changes.
-``sram_256x64`` and ``regfile_64x64``            The read register is loaded once more. Its data
-``read_pending``                                 is used only under the reader's own valid, so
-                                                 it has no control effect.
-``csr`` ``queued``; ``part_ctrl``                Rewritten before use: ``queued`` on the first
-``running_pass2``                                edge after release (reads in reset end with
-                                                 PSLVERR), ``running_pass2`` at every scatter
-                                                 start.
-``csr`` ``armed``, ``acknowledge``               Guards for a request held across the core
-                                                 reset. The APB bridge withdraws its request
-                                                 while the core is seen in reset, so the guard
-                                                 never acts in any run.
-``dispatch_xbar`` ``lead_sent``; ``merge``       Visible only if the flag or ring pointer is off
-``queue_read``, ``queue_write``                  its reset value when the reset takes effect and
-                                                 the path is used after release. The stimulus
-                                                 does not reach that state.
-================================================ ===============================================
+* Pipeline valids that the known inputs refill within a few edges of
+  release: ``bin_counter`` ``read_valid``, ``data_valid``, ``update_valid``,
+  ``landed_valid``, ``older_valid``, ``scatter`` ``read_valid``,
+  ``data_valid``, ``request_valid``, ``wait_valid`` and ``prefix_scan``
+  ``pointer_valid``. A stale counter update or staging write lands before
+  the clear of the counter memories, or before the next batch rewrites that
+  word, so no value that is read later changes.
+* Read registers loaded once more: ``sram_256x64`` and ``regfile_64x64``
+  ``read_pending``. The data is used only under the reader's own valid, so
+  it has no control effect.
+* Rewritten before use: ``csr`` ``queued`` on the first edge after release
+  (reads in reset end with PSLVERR), and ``part_ctrl`` ``running_pass2`` at
+  every scatter start.
+* Guards for a request held across the core reset: ``csr`` ``armed`` and
+  ``acknowledge``. The APB bridge withdraws its request while the core is
+  seen in reset, so the guard never acts in these runs.
+* State the stimulus does not reach: ``dispatch_xbar`` ``lead_sent`` and
+  ``merge`` ``queue_read`` and ``queue_write`` show only if the flag or ring
+  pointer is off its reset value when the reset takes effect and the path is
+  used after release.
 
 Not run
 -------
