@@ -52,7 +52,7 @@ Both runs use seed 7 and the same 100 faults.
 check                          caught  missed  cannot run  campaign time
 ============================== ======= ======= =========== ==============
 before (commit 04306d0)        72      28      0           175 s
-after                          81      19      0           406 s
+after (commit 041b1cc)         81      19      0           406 s
 ============================== ======= ======= =========== ==============
 
 ``tests/reset_xcheck.sh`` on the RTL::
