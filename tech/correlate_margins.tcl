@@ -4,14 +4,31 @@ array set p95_limit {cts 40 grt 25}
 array set stage_db {routed 6_final.odb cts 5_2_cts.odb grt 5_3_grt.odb}
 
 # STAGE SESSIONS
-# Each stage is timed in its own session, at the slow corner alone where the
-# level's set-up allows it. The top's set-up reads both corners, and setup
-# slack is then the worse of the two. Slack is read without margin, with the
-# clock tree propagated. COMMON names the set-up, the partition's by default.
+# Each stage is timed in its own session, at the slow corner alone. Slack is
+# read without margin, with the clock tree propagated. COMMON names the
+# set-up, the partition's by default.
 if {[info exists ::env(CORRELATE_STAGE)]} {
     set stage $::env(CORRELATE_STAGE)
+
+    # The top's set-up defines both corners whatever CORNERS says. Its corner
+    # list and the views of any other corner are cut to CORNERS here, because
+    # with both corners loaded the port budgets count from the register that
+    # is nearest the mean at either corner, not at the slow one.
+    rename define_corners define_set_up_corners
+    rename read_liberty read_set_up_liberty
+    proc define_corners {args} { define_set_up_corners {*}$::env(CORNERS) }
+    proc read_liberty {args} {
+        set index [lsearch -exact $args -corner]
+        if {$index >= 0 && [lindex $args $index+1] ni $::env(CORNERS)} return
+        read_set_up_liberty {*}$args
+    }
     source flow/[expr {[info exists ::env(COMMON)] ? $::env(COMMON) : "common"}].tcl
+    rename define_corners {}
+    rename read_liberty {}
+    rename define_set_up_corners define_corners
+    rename read_set_up_liberty read_liberty
     if {$top ne $::env(DESIGN)} { error "the set-up is for $top, not $::env(DESIGN)" }
+    if {[sta::scenes] ne "slow"} { error "the session holds the corners [sta::scenes], not slow alone" }
     foreach file [list $out/$stage_db($stage) $out/6_final.spef] {
         if {![file exists $file]} { error "$file is missing" }
     }
@@ -34,7 +51,7 @@ if {[info exists ::env(CORRELATE_STAGE)]} {
     # The worst endpoints come from the routed session, and the other stages
     # read the slack of the same pins.
     set fd [open $work/$stage.txt w]
-    puts $fd "worst_slack_ps [format %.2f [expr {1e12 * [sta::worst_slack_scene [sta::cmd_scene] max]}]]"
+    puts $fd "worst_slack_ps [format %.2f [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]]"
     if {$stage eq "routed"} {
         set ends {}
         foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack] {
