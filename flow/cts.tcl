@@ -145,6 +145,14 @@ dict for {gate times} $gate_times {
         -load_pins $clock_pin -buffer_name clkbuf_gate_[string map {. _} $gate] -net_name clknet_gate_[string map {. _} $gate]
 }
 
+# SCAN ORDER
+# A shift link between two leaf nets of the tree is timed for hold with the
+# early and late derates on their whole uncommon clock path, which took a hold
+# buffer on nearly every such link. The chains are stitched again along the
+# tree, so that neighbouring flops share a leaf net or a low branch.
+set scan_domains [dict create clk [lsearch -all [lrepeat $scan_chains x] x]]
+source flow/scan_order.tcl
+
 # LEGALIZATION
 detailed_placement
 
@@ -156,9 +164,14 @@ read_constraints $flow_sdc
 estimate_parasitics -placement
 
 # TIMING REPAIR
+hold_clock_tree
 repair_design
 repair_timing -setup -setup_margin $setup_margin(cts) -max_utilization $max_utilization
 detailed_placement
+
+# PORT REGISTERS
+# Moved once the tree and the setup repair are final.
+source flow/port_registers.tcl
 
 # HOLD REPAIR
 estimate_parasitics -placement

@@ -238,3 +238,21 @@ proc with_blocks_as_cells {script} {
     if {$failed} { error $result }
     return $result
 }
+
+# CLOCK TREE CELLS
+# Every cell that drives a clock net is held from the tree stage on. Timing
+# repair otherwise swapped the root buffer to SLVT, off the clock list, once a
+# port register hung ahead of a leaf buffer put the tree on a repaired path.
+proc hold_clock_tree {} {
+    set held 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                $inst setDoNotTouch 1
+                incr held
+                break
+            }
+        }
+    }
+    puts "clock tree: $held cells held"
+}

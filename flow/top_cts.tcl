@@ -113,9 +113,11 @@ for {set round 1} {$round <= 4} {incr round} {
 
 # Each beat buffer clock pin gets a clock buffer of its own on the ancestor
 # net, above the nearest leaf buffer below the pin's own net, whose arrival comes closest to
-# macro_lead before the register mean. The macro's inputs need about 50 ps of
-# hold, which the lead gives them, and its read data gains the same.
-set macro_lead 50
+# macro_lead before the register mean at the slow corner. The macro's inputs
+# need about 50 ps of hold at every corner, and the lead shrinks with the tree
+# at the fast one: a lead of 50 ps took 488 hold buffers on them. Their setup
+# slack is over 500 ps, and the read data gains what the inputs give.
+set macro_lead 120
 set target [expr {[mean [concat {*}[dict values $groups]]] - $macro_lead}]
 dict for {name entry} $buffer_clocks {
     lassign $entry iterm top
@@ -163,6 +165,14 @@ dict for {name entry} $buffer_clocks {
 # LEGALIZATION
 detailed_placement
 
+# SCAN ORDER
+# A shift link between two leaf nets of the tree is timed for hold with the
+# early and late derates on their whole uncommon clock path, which took a hold
+# buffer on nearly every such link. The chains are stitched again along the
+# tree, so that neighbouring flops share a leaf net or a low branch.
+set scan_domains {clk {0 1 2} pclk {3}}
+source flow/scan_order.tcl
+
 # PROPAGATED CLOCK
 # The SDC is read again with the tree built, so that the port delays count
 # from the mean register arrival.
@@ -171,9 +181,14 @@ read_constraints $flow_sdc
 estimate_parasitics -placement
 
 # TIMING REPAIR
+hold_clock_tree
 repair_design
 repair_timing -setup -setup_margin $setup_margin(cts) -max_utilization $max_utilization
 detailed_placement
+
+# PORT REGISTERS
+# Moved once the tree and the setup repair are final.
+source flow/port_registers.tcl
 
 # HOLD REPAIR
 estimate_parasitics -placement

@@ -158,7 +158,7 @@ ci-floorplan: $(PART_EARLY_DB)
 part-cts: $(PART_DIR)/5_2_cts.odb
 
 $(PART_DIR)/stamps/cts: FORCE | $(PART_DIR)/5_place.odb
-	$(call stamp,flow/cts.tcl flow/report.tcl $(PART_SDC) $(FLOW_COMMON) $(PART_DIR)/5_place.odb)
+	$(call stamp,flow/cts.tcl flow/scan_order.tcl flow/port_registers.tcl flow/report.tcl $(PART_SDC) $(FLOW_COMMON) $(PART_DIR)/5_place.odb)
 
 $(PART_DIR)/5_2_cts.odb: $(PART_DIR)/stamps/cts
 	$(call run_stage,cts,$(PART),$(OPENROAD) flow/cts.tcl)

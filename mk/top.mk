@@ -95,7 +95,7 @@ $(TOP_DIR)/5_place.odb: $(TOP_DIR)/stamps/place
 top-cts: $(TOP_DIR)/5_2_cts.odb
 
 $(TOP_DIR)/stamps/cts: FORCE | $(TOP_DIR)/5_place.odb
-	$(call stamp,flow/top_cts.tcl flow/top_report.tcl flow/report.tcl $(TOP_SDC) $(TOP_COMMON) $(TOP_DIR)/5_place.odb)
+	$(call stamp,flow/top_cts.tcl flow/scan_order.tcl flow/port_registers.tcl flow/top_report.tcl flow/report.tcl $(TOP_SDC) $(TOP_COMMON) $(TOP_DIR)/5_place.odb)
 
 $(TOP_DIR)/5_2_cts.odb: $(TOP_DIR)/stamps/cts
 	$(call top_stage,cts,$(OPENROAD) flow/top_cts.tcl)
