@@ -13,6 +13,38 @@ set buffer_macro fakeregfile_128x64
 if {$::env(VIEW) eq "lef"} {
     read_db $out/6_final.odb
     write_abstract_lef -bloat_occupied_layers $out/views/$top.lef
+
+    # NOTCH
+    # The bloated abstract bars every layer over the whole bounding box, the
+    # notch too, which would keep the chip's own cells and wires out of it.
+    # Each such rectangle is split into the two rectangles of the L.
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set notch [[lindex [$block getBlockages] 0] getBBox]
+    if {[$notch xMax] != [$die xMax] || [$notch yMax] != [$die yMax]} { error "the first placement blockage is not the north-east notch" }
+    lassign [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$notch xMin] [$notch yMin]] {
+        expr {double($value) / $micron}
+    }] x0 y0 x1 y1 notch_x notch_y
+    set fd [open $out/views/$top.lef]
+    set lines [split [read $fd] \n]
+    close $fd
+    set split_count 0
+    set result {}
+    foreach line $lines {
+        if {[regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> indent left bottom right upper]
+            && abs($left - $x0) < 1e-4 && abs($bottom - $y0) < 1e-4 && abs($right - $x1) < 1e-4 && abs($upper - $y1) < 1e-4} {
+            lappend result "${indent}RECT $x0 $y0 $x1 $notch_y ;" "${indent}RECT $x0 $notch_y $notch_x $y1 ;"
+            incr split_count
+        } else {
+            lappend result $line
+        }
+    }
+    if {!$split_count} { error "no whole-box obstruction in $top.lef" }
+    set fd [open $out/views/$top.lef w]
+    puts -nonewline $fd [join $result \n]
+    close $fd
+    puts "notch: $split_count obstructions split around ($notch_x, $notch_y) um"
     exit
 }
 
