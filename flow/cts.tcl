@@ -164,7 +164,7 @@ read_constraints $flow_sdc
 estimate_parasitics -placement
 
 # TIMING REPAIR
-hold_clock_tree
+hold_clock_tree 1
 repair_design
 repair_timing -setup -setup_margin $setup_margin(cts) -max_utilization $max_utilization
 detailed_placement
@@ -180,6 +180,7 @@ detailed_placement
 check_placement
 
 # SUPPLIES
+hold_clock_tree 0
 global_connect
 foreach net {VDD VSS} { check_power_grid -net $net }
 

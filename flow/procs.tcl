@@ -240,19 +240,23 @@ proc with_blocks_as_cells {script} {
 }
 
 # CLOCK TREE CELLS
-# Every cell that drives a clock net is held from the tree stage on. Timing
-# repair otherwise swapped the root buffer to SLVT, off the clock list, once a
-# port register hung ahead of a leaf buffer put the tree on a repaired path.
-proc hold_clock_tree {} {
-    set held 0
+# Every clock buffer that drives a clock net is held while the tree stage
+# repairs timing. The repair otherwise swapped the root buffer to SLVT, off
+# the clock list. Clock gates stay free, since a held gate stops the repair
+# from buffering the scan enable, and the hold is taken off again before the
+# supplies are connected, which skip held cells.
+proc hold_clock_tree {held} {
+    global clock_buffers
+    set count 0
     foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $clock_buffers} continue
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-                $inst setDoNotTouch 1
-                incr held
+                $inst setDoNotTouch $held
+                incr count
                 break
             }
         }
     }
-    puts "clock tree: $held cells held"
+    puts "clock tree: $count cells [expr {$held ? "held" : "released"}]"
 }
