@@ -7,8 +7,8 @@ repository or edited. Our set-up narrows the cells that the tools may pick
 and adds margin to what each stage repairs to. It never changes a cell, a
 layer or a rule, so the kit's Liberty, LEF, RC and rule decks apply to our
 layouts as they stand. Two further scripts compare the flow's wire estimates
-and stage slack with the extraction of the routed layouts, and write the
-fitted layer values that the flow reads.
+and stage slack with the extraction of the routed layouts, and write fitted
+layer values.
 
 Cell lists and Liberty
 ----------------------
@@ -106,15 +106,13 @@ value for the placement estimate, which is reported and not held to the
 limit.
 
 The result is ``tech/layer_rc.tcl``, written by ``make layer-rc`` and
-committed with a first line that names its generator. The flow reads it
-through ``set_wire_estimates`` in ``flow/common.tcl`` and
-``flow/top_common.tcl``, at every stage that estimates parasitics. The
-procedure sources the kit's ``setRC.tcl``, then the fitted file, then puts
-the clock wire on M5, and the top also gives M8 and M9 their grid
-resistance. The fit itself calls it without the fitted file, so it always
-starts from the kit. The layouts of part_signoff_03 and top_signoff_03 were
-built with the kit's values, and the release build is the first to read the
-fit.
+committed with a first line that names its generator. The flow does not read
+it. ``set_wire_estimates`` in ``flow/common.tcl`` and ``flow/top_common.tcl``
+sources the kit's ``setRC.tcl`` and puts the clock wire on M5, and the top
+also gives M8 and M9 their grid resistance. With the fitted file sourced
+after the kit's values, the top's global route overflowed at channel 2's
+port wires, and with less M7 kept back it ended with setup and hold misses
+(part_correlate_05), so the release build uses the kit's values.
 
 ================= ================================== ============== ===============
 run               scope                              kit values     fitted
@@ -124,6 +122,8 @@ part_correlate_02 partition of part_signoff_03       18.5% / 90.7%  18.0% / 49.8
 part_correlate_03 whole engine                       20.9% / 115.3% 24.8% / 57.9%
 part_correlate_04 whole engine, coupling at own node 14.3% / 49.7%  12.8% / 41.4%
 ================= ================================== ============== ===============
+
+The release build's own figures are in the release record.
 
 Figures are median and 95th percentile at the global route. Every run
 misses the limit, and the miss is listed in ``signoff/pending``. In
@@ -152,9 +152,8 @@ The 500 worst routed setup endpoints are read at every stage without margin,
 with the clock tree propagated. The offset is the stage's slack less the
 routed slack. The check judges the 95th percentile of its absolute value, and a
 positive mean offset is the margin that the stage would need. The stage
-sessions take the wire values as the flow has them, so from the release
-build on they include the fit. ``LAYER_RC`` names another file to read
-over them.
+sessions take the wire values as the flow has them, and every session holds
+the slow corner alone. ``LAYER_RC`` names another file to read over them.
 
 ================= ========== ========================= ===========================
 run               level      clock tree, p95 / mean    global route, p95 / mean
@@ -165,11 +164,14 @@ part_correlate_04 scx_part   12.1 / +6.4 ps            8.2 / +1.0 ps
 part_correlate_04 scx_top    67.1 / +10.5 ps           94.7 / -3.5 ps
 ================= ========== ========================= ===========================
 
-The partition passes, and the top fails both stages (first seen in
-part_correlate_03, with the kit's values). The top's set-up reads the slow
-and fast corners together, so its slack is the worse of the two, while the
-partition's sessions read the slow corner alone. The cause of the top's
-spread has not been followed. No top correlation run has been recorded since.
+The partition passes, and the top fails both stages. Reading every session
+at the slow corner alone (top_correlate_01) moved the top's port budgets by
+about 28 ps and left its figures at 70.6 ps and 74.9 ps. Most of the spread
+is wire on the write ports: the partitions' outputs reach the ``m*_axi_*``
+ports through one buffer and a long wire, which the clock tree stage's
+placement estimate puts at 38 ps and the extraction at 144 ps on
+``m2_axi_wdata[374]``. The global-route estimate of the clock latency is
+also about 34 ps over the extraction.
 
 Bad input
 ---------
@@ -192,7 +194,7 @@ Nothing in ``tech/`` is edited for a new block. It supplies:
   ``signal_layers``, ``clock_layers`` and ``flow_sdc``. A block with hardened
   sub-blocks has a set-up of its own in the manner of
   ``flow/top_common.tcl``, which sets the same and also defines
-  ``set_wire_estimates`` with its ``fitted`` argument.
+  ``set_wire_estimates``.
 * The routed results under ``build/NAME`` (``6_final.odb`` and
   ``6_final.spef``) and the stage databases ``5_2_cts.odb`` and
   ``5_3_grt.odb``.
