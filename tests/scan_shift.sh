@@ -38,10 +38,15 @@ mkdir -p "$build"
 start=$(date +%s)
 
 # INPUTS
-# The chains are stitched at global placement, so the placed database is read,
-# or with SCAN_STAGE=6_final the final one.
+# The chains are stitched at global placement and again by the tree stage, so
+# the placed database is read, the tree stage's once it has written the chain
+# report, or with SCAN_STAGE=6_final the final one.
 platform=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7
 stage=${SCAN_STAGE:-5_place}
+if [ -z "${SCAN_STAGE:-}" ] && [ -f "build/$level/5_2_cts.odb" ] \
+    && [ "build/$level/reports/scan_chains.txt" -nt "build/$level/5_place.odb" ]; then
+  stage=5_2_cts
+fi
 database=build/$level/$stage.odb
 report=build/$level/reports/scan_chains.txt
 part_database=build/scx_part/$stage.odb
@@ -49,7 +54,7 @@ part_report=build/scx_part/reports/scan_chains.txt
 for file in "$database" "$report" "$part_database" "$part_report"; do
   [ -f "$file" ] || cannot_run "no $file"
 done
-# The place stage writes the chain report before the database, so a newer report means that the
+# A stage writes the chain report before its database, so a newer report means that the
 # stage is running or has failed and the two do not belong together.
 for pair in "$report $database" "$part_report $part_database"; do
   set -- $pair
@@ -160,7 +165,11 @@ parse_report() {
       parse_report "$build/part_chains.txt" "u_part$part." $((4 * part + 4))
     done
   fi
-} > "$build/chains.txt" || cannot_run "$(grep UNPARSED "$build/chains.txt" | head -1)"
+} > "$build/chains.unsorted" || cannot_run "$(grep UNPARSED "$build/chains.unsorted" | head -1)"
+
+# The tree stage lists each chain where its segment of the tree falls, not
+# in chain order.
+sort -n -k1,1 "$build/chains.unsorted" > "$build/chains.txt"
 
 chains=$(wc -l < "$build/chains.txt")
 expected_chains=4
