@@ -24,12 +24,25 @@ top_signoff_01  scx_top   sign-off     -12.7 [3]_ -12.7      0          0       
 top_route_02    scx_top   routed       0 (+50.8)  0          0 (+2.3)   0        0          4,266.3
 top_signoff_02  scx_top   sign-off     0 (+50.8)  0          0 (+2.3)   0        0 [2]_     4,266.3
 top_signoff_03  scx_top   sign-off     0 (+50.8)  0          0 (+5.7)   0        0 [2]_     4,266.6
+release_1_0     scx_part  placement    0 (+60.2)  0          -13.3      n/a      n/a        2,327.9
+release_1_0     scx_part  clock tree   0 (+15.1)  0          0 (+13.4)  n/a      n/a        2,721.4
+release_1_0     scx_part  global route 0 (+16.3)  0          0 (+11.1)  0        n/a        2,721.9
+release_1_0     scx_part  routed       0 (+33.1)  0          0 (+4.6)   0        0          2,721.9
+release_1_0     scx_part  sign-off     0 (+34.7)  0          0 (+4.6)   0        0 [2]_     2,721.9
+release_1_0     scx_top   placement    0 (+106.8) 0          -12.2      n/a      n/a        3,337.1
+release_1_0     scx_top   clock tree   -7.1 [5]_  -7.1       0 (+1.6)   n/a      n/a        3,910.2
+release_1_0     scx_top   global route -5.1 [5]_  -6.2       0 (+7.6)   0        n/a        3,930.1
+release_1_0     scx_top   routed       0 (+11.7)  0          0 (+6.8)   0        0          3,930.1
+release_1_0     scx_top   sign-off     0 (+25.1)  0          0 (+7.0)   0        0 [2]_     3,930.2
 =============== ========= ============ ========== ========== ========== ======== ========== ==========
 
 .. [1] Standard cells and macros together.
 .. [2] Beyond a stock block's markers, which sign-off does not judge.
 .. [3] On the routed top before its ECO stage, as the router left it.
 .. [4] Of rule M4.W.5, at the west edge's pins, beyond a stock block's markers.
+.. [5] Under the flow's SDC, which checks the partitions' inputs with 20 ps
+   more setup uncertainty than sign-off. The worst path was ``scan_in[19]``
+   into ``u_part3``.
 
 Bench runs
 ----------
@@ -46,3 +59,19 @@ mutants, top        pass   28 of 30 drawn, 16 of 20 in control logic
 
 The mutant survivors and why each changes nothing that the specification
 constrains at the ports are given in the bench record.
+
+Correlation, check and trial runs
+---------------------------------
+
+================= ============ ==========================================================
+run               result       figures
+================= ============ ==========================================================
+part_correlate_03 fail         layer RC on the whole engine, 24.8% / 57.9%
+part_correlate_04 fail         coupling at the net's own node, 12.8% / 41.4% (best)
+part_correlate_05 not adopted  fitted values in the flow: top global route, 16 overflows
+top_correlate_01  fail         top stage margins at SS alone, 70.6 / 74.9 ps at p95
+top_cts_02        trial        top hold buffers after the tree, 5,325 to 1,652
+reset_check_01    pass         lost resets caught, 72 to 81 of 100
+release_1_0       see record   layer RC 14.6% / 41.8%, top margins 45.5 / 82.1 ps, flat
+                               hold -17.0 ps at FF
+================= ============ ==========================================================
