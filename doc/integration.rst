@@ -7,11 +7,10 @@ chip sees the ports of ``scx_top`` only, and what happens at them is given in
 the interface specification. These notes cover what the buffer chip around
 the block must provide and what the block hands over.
 
-Each figure names the run that made it. Most come from the signed-off layouts
-of part_signoff_03 and top_signoff_03. A full release build is in progress,
-and the insertion delay, the hold buffer counts, the power and the drop will
-be taken again from its runs. Figures that rest on the SRAM macros'
-typical-only views are estimates.
+Each figure names the run that made it. Unless another run is named, they
+come from the release build, release_1_0, in which both levels were built
+from an empty build folder and signed off. Figures that rest on the SRAM
+macros' typical-only views are estimates.
 
 Ports and budgets
 -----------------
@@ -78,29 +77,30 @@ The port budgets hold only if the chip's tree drives ``clk`` and ``pclk``
 early by the block's insertion delay, so that the block's registers clock
 together with the chip's own. The mean register arrival is the figure to
 meet. Sign-off reads it from the clock pin to the block's registers
-(top_signoff_03):
+(release_1_0):
 
 ===================================== ================= ========= =================
 figure                                SS                TT        FF
 ===================================== ================= ========= =================
-``clk``, mean register arrival        522.4 ps          395.8 ps  325.4 ps
-``clk``, registers                    501.1 to 556.3 ps           310.6 to 351.3 ps
-``clk``, skew                         55.2 ps                     40.7 ps
-``pclk``, mean register arrival       127.4 ps          93.2 ps   74.7 ps
-``pclk``, registers                   124.4 to 131.2 ps           72.2 to 78.8 ps
+``clk``, mean register arrival        613.2 ps          464.2 ps  381.2 ps
+``clk``, registers                    584.5 to 639.8 ps           364.4 to 399.1 ps
+``clk``, skew                         55.3 ps                     34.7 ps
+``pclk``, mean register arrival       126.7 ps          92.7 ps   74.2 ps
+``pclk``, registers                   122.7 to 130.7 ps           70.9 to 78.6 ps
 ===================================== ================= ========= =================
 
 The means are sign-off's clock arrival figures. The register ranges and skew
 come from the finish stage's clock report of the same layout, which has no
 typical corner. The top's Liberty views give the clock pins' tree paths for
-a tree builder that reads them: for ``clk`` at most 566.9 ps at the slow
-corner and 358.2 ps at the fast, for ``pclk`` 134.5 ps and 80.5 ps (rising
-edge, top_signoff_03).
+a tree builder that reads them: for ``clk`` at most 654.6 ps at the slow
+corner and 407.7 ps at the fast, for ``pclk`` 134.1 ps and 80.2 ps (rising
+edge, release_1_0).
 
 The ``clk`` delay is long because each partition brings its own tree of
-about 246 ps, so the top drives the partitions' clock pins at 234.5 to
-253.0 ps at SS and its own registers later to match. Hold repair after the
-top's tree added 5,325 buffers, and global route 74 more (top_route_02).
+about 250 ps, so the top drives the partitions' clock pins at 279.0 to
+314.7 ps at SS and its own registers later to match. The routed top holds
+2,070 hold buffers, most of them behind the stream's data inputs
+(top_cts_02, release_1_0).
 
 Resets
 ------
@@ -131,9 +131,12 @@ The block is an L in a box of 366.768 x 203.760 um, with a die area of
 62,958 um2. The notch runs from (238.356, 112.068) um to the north-east
 corner at (366.768, 203.760) um. It belongs to the CXL transaction layer and
 is kept free of rows, cells, routing on every layer, pins and the power grid
-of this block (floorplan of top_signoff_03, derived in top_floorplan_01).
+of this block (derived in top_floorplan_01). The top's LEF abstract obstructs
+each layer over the L alone, as two rectangles, so a placer or router that
+reads it can use the notch (release_1_0).
 
-Pin positions, from the top's LEF abstract (top_signoff_03):
+Pin positions, from the top's LEF abstract (top_signoff_03, unchanged in
+release_1_0):
 
 ============================== ====== ===== ============================
 pins                           edge   layer position (um)
@@ -184,8 +187,8 @@ typical-only views:
 ============ ====== ================================ ================================ ===============
 level        share  VDD                              VSS                              run
 ============ ====== ================================ ================================ ===============
-``scx_top``  1.5%   1.06% (7.41 mV at ``u_part3``)   1.11% (7.74 mV at ``u_part1``)   top_signoff_03
-``scx_part`` 1.0%   0.45%                            0.50%                            part_signoff_03
+``scx_top``  1.5%   1.06% (7.41 mV)                  1.11% (7.74 mV)                  release_1_0
+``scx_part`` 1.0%   0.45%                            0.50%                            release_1_0
 sum          2.5%   1.51%                            1.61%
 ============ ====== ================================ ================================ ===============
 
@@ -206,15 +209,15 @@ what their typical-only Liberty gives (4.4 mW each on this workload) plus the
 ================================== ========== ===============
 item                               power      run
 ================================== ========== ===============
-``scx_top``, total                 132.6 mW   top_signoff_03
-four partitions, 26.3 mW each      105.2 mW   part_signoff_03
-four beat-buffer macros            21.8 mW    top_signoff_03
-top's own cells                    5.7 mW     top_signoff_03
-of which the clock network         2.8 mW     top_signoff_03
+``scx_top``, total                 132.6 mW   release_1_0
+four partitions, 26.3 mW each      105.1 mW   release_1_0
+four beat-buffer macros            21.8 mW    release_1_0
+top's own cells                    5.8 mW     release_1_0
+of which the clock network         2.9 mW     release_1_0
 ================================== ========== ===============
 
 Inside a partition, 22.2 mW of the 26.3 mW is in its five macros
-(part_signoff_03). The workload takes 2,127 nJ in all.
+(release_1_0). The workload takes 2,127 nJ in all.
 
 Test
 ----
@@ -227,15 +230,16 @@ simulation gives the inversion of each chain.
 ================== ============ ======= ============================ ===============
 chains             owner        clock   flops a chain                run
 ================== ============ ======= ============================ ===============
-0 to 2             ``scx_top``  clk     1,694                        top_signoff_03
-3                  ``scx_top``  pclk    66                           top_signoff_03
-4k+4 to 4k+7       ``u_partk``  clk     1,072, 1,072, 1,072, 1,071   part_signoff_03
+0 to 2             ``scx_top``  clk     1,694                        release_1_0
+3                  ``scx_top``  pclk    66                           release_1_0
+4k+4 to 4k+7       ``u_partk``  clk     1,072, 1,071, 1,072, 1,072   release_1_0
 ================== ============ ======= ============================ ===============
 
 That is 22,296 scan flops, 5,148 of the top's own and 4,287 in each
 partition, as the chain trace of ``make handoff`` reads them. The shift test
 on the final top passed every chain with 3,452 shifts and no mismatch or
-unknown (top_signoff_03).
+unknown (release_1_0). The tree stage stitches every chain again in the
+order of the clock tree, so a chain's flops are not in placement order.
 
 The longest chain sets the number of shift cycles per pattern. That is the
 top's 1,694, or 16.9 us a pattern at the 10 ns shift clock, against 1,072
@@ -286,9 +290,10 @@ and the chain trace on a partition with a lost scan input.
   set each port delay against the register pin that sign-off chose.
 * The SRAM macros' cells in both GDS files are empty, because the kit has no
   layout for them.
-* The last package holds the layouts of part_signoff_03 and top_signoff_03
-  and was made from a checkout with uncommitted changes, as its manifest
-  records. It will be made again from the release build.
+* The release package was made by ``make signoff`` in release_1_0, at
+  commit ``8efabd0``. Its manifest marks the checkout as modified, because
+  sign-off's ``--record`` had written ``runs/signoff.csv`` earlier in the
+  same run.
 
 What rests on estimates
 -----------------------
@@ -309,12 +314,13 @@ LVS traces the metal to the pins, because the kit has no device deck.
 Open items
 ----------
 
-* The top's LEF abstract obstructs every layer over the whole box, the notch
-  included, because the abstract writer blocks each occupied layer over the
-  block's rectangle. The layout keeps the notch free, but a placer or router
-  that reads the abstract will not use it. The obstruction must be cut to
-  the L before the chip places the CXL transaction layer there.
 * The top has no typical Liberty view, because its flow reads the slow and
   fast corners only.
 * The top's shift time could be cut by splitting its ``clk`` chains, as
   above.
+* Flat timing of the release build misses hold at FF at the heads of the
+  top's chains 1 and 0, by 17.0 ps from ``scan_in[1]`` (func) and 6.4 ps
+  from ``scan_in[0]`` (shift), when the port budget counts from the mean of
+  every register, the partitions' too. Sign-off, which counts from the top's
+  own registers, passes. Until this is closed, the chip's scan source should
+  hold ``scan_in`` that much longer than the budget asks.
