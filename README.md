@@ -21,8 +21,10 @@ of 62,958 um2.
 Release 1.0 is commit `8efabd0`, built from an empty build folder in one
 `make -k signoff SIGNOFF_FLAGS=--record` run of 3 h 4 min (release_1_0).
 Both levels end SIGNOFF PASS with `--record`: `scx_part` with 28 checks and
-`scx_top` with 29. The release runs on the same build, `signoff run signoff/NAME.toml --release`, end SIGNOFF PASS at both levels: 29 checks for `scx_part` and 30 for `scx_top`. Every figure below comes from that run
-unless another run is named.
+`scx_top` with 29. The release runs on the same build,
+`signoff run signoff/NAME.toml --release`, end SIGNOFF PASS at both levels,
+with 29 checks for `scx_part` and 30 for `scx_top`. Every figure below comes
+from that build unless another run is named.
 
 The design is not signed off on everything the requirements ask:
 
