@@ -1,6 +1,8 @@
 # The partition's stages read flow/common.tcl, the top's flow/top_common.tcl.
 source flow/[expr {[info exists ::env(COMMON)] ? $::env(COMMON) : {common}}].tcl
 set round $::env(ECO_ROUND)
+set top_level [expr {[info exists ::env(COMMON)] && $::env(COMMON) eq "top_common"}]
+set eco_hold_margin [expr {$top_level ? $hold_margin(route) : $hold_margin(partition_route)}]
 read_db $::env(ECO_DB)
 restrict_cells
 set_wire_estimates
@@ -67,7 +69,15 @@ proc upsize_slew_drivers {} {
 set before [worst_slacks]
 set misses [expr {$repair_electrical ? [electrical_misses] : 0}]
 puts $report "round $round before [join $before { }][expr {$repair_electrical ? " electrical $misses" : ""}]"
-if {[tcl::mathfunc::min {*}[dict values $before]] >= 0 && !$misses} {
+# A round is clean when no setup slack is negative and no hold slack is under
+# the level's hold margin.
+proc slacks_of {found kind} {
+    set values {}
+    dict for {name value} $found { if {[string match ${kind}_* $name]} { lappend values $value } }
+    return $values
+}
+if {[tcl::mathfunc::min {*}[slacks_of $before setup]] >= 0
+    && [tcl::mathfunc::min {*}[slacks_of $before hold]] >= $eco_hold_margin && !$misses} {
     puts $report "round $round clean"
     close $report
     write_db $::env(ECO_OUT)
@@ -89,7 +99,7 @@ if {$repair_electrical} {
     foreach entry [upsize_slew_drivers] { puts $report "round $round upsized $entry" }
 }
 repair_timing -setup -setup_margin $setup_margin(route) -max_utilization $max_utilization
-with_hold_buffers { repair_timing -hold -hold_margin $hold_margin(route) -max_utilization $max_utilization }
+with_hold_buffers { repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization }
 
 # LEGALIZATION
 # Cells that the repair left alone are locked, so that only new and resized

@@ -11,6 +11,10 @@ set setup_margin(route) 0
 set hold_margin(cts) 15
 set hold_margin(grt) 10
 set hold_margin(route) 5
+# A partition's routed database keeps more hold than the top's: flat timing
+# reads hold inside a partition copy worse than the partition alone, by 8.8 ps
+# on the build of release_1_0 (-4.2 ps flat against +4.6 ps alone).
+set hold_margin(partition_route) 13
 
 # REPAIR LIMITS
 set max_utilization 70
