@@ -24,3 +24,17 @@ set_max_fanout 24 [current_design]
 # figures.
 set_clock_uncertainty -hold 48 [get_pins u_part*/clk]
 set_clock_uncertainty -setup 60 [get_pins u_part*/clk]
+
+# INPUT HOLD BUDGETS
+# Flat timing counts the port budgets from the register nearest the mean of
+# all registers, which the partitions' registers outnumber. On the build of
+# release_1_0 that register's clock arrived 32.6 ps before the top's own
+# reference at FF (321.4 ps at u_part2/m_axi_wdata[48]_reg against 354.0 ps
+# at u_buffer.g_side[52].stored[4]_reg), and the stream and scan inputs, which
+# reach the top's own registers, missed hold there by up to 17.0 ps. The tree
+# stage now brings the partitions' registers to the top's register mean at
+# SS (PARTITION CLOCK PINS in flow/top_cts.tcl), which left their mean about
+# 13 ps before the top's at FF in a trial tree. The flow repairs those inputs
+# for 20 ps more hold than sign-off asks. The write-port inputs reach the
+# partitions and keep sign-off's figure.
+set_input_delay {*}$core -min -20 [concat $stream_inputs $core_scan_inputs]

@@ -111,6 +111,46 @@ for {set round 1} {$round <= 4} {incr round} {
     set groups [register_groups]
 }
 
+# PARTITION CLOCK PINS
+# The tree builder left the partitions' registers (the clock pin's arrival
+# plus the slow view's insertion delay) 49 to 84 ps before the top's register
+# mean at the slow corner (release_1_0). That cost the inputs into the
+# partitions their setup (+25.1 ps, the top's worst), and at FF it put flat
+# timing's port reference, a partition register, 33 ps before the top's. A
+# partition whose registers arrive more than partition_window before the mean
+# gets a clock buffer ahead of its clock pin, in up to six rounds. Paths out
+# of the partitions had 77 ps of setup or more in flat timing of that build.
+# In a trial tree under the fitted wire values, one buffer each took the
+# partitions from 39 to 55 ps before the mean to 1 to 23 ps. A window of 10 ps
+# took a second buffer on two of them, and global route then read u_part2's
+# clock pin 143 ps later than the tree stage did.
+set partition_window 25
+set fd [open $::env(PART_LIB_SLOW)]
+set view [read $fd]
+close $fd
+if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $view -> insertion]} {
+    error "the slow view of the partition has no max_clock_tree_path"
+}
+set register_mean [mean [concat {*}[dict values $groups]]]
+for {set round 1} {$round <= 6} {incr round} {
+    set early {}
+    sta::worst_slack_cmd max
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "scx_part"} continue
+        set registers [expr {[arrival_ps [$inst findITerm clk]] + $insertion}]
+        puts "partition clocks: round $round, [$inst getName] registers [format %.1f $registers] ps, register mean [format %.1f $register_mean] ps"
+        if {$registers < $register_mean - $partition_window} { lappend early [$inst getName] }
+    }
+    if {![llength $early]} break
+    foreach name $early {
+        set clock_pin [get_pins $name/clk]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_$primary_flavour -net [get_full_name [get_nets -of_objects $clock_pin]] \
+            -load_pins $clock_pin -buffer_name clkbuf_part_${name}_$round -net_name clknet_part_${name}_$round
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # Each beat buffer clock pin gets a clock buffer of its own on the ancestor
 # net, above the nearest leaf buffer below the pin's own net, whose arrival comes closest to
 # macro_lead before the register mean at the slow corner. The macro's inputs
