@@ -40,7 +40,7 @@ define run_stage
 endef
 
 OPENROAD := openroad -no_init -no_splash -exit
-FLOW_COMMON := flow/common.tcl flow/procs.tcl flow/$(PART).tcl tech/margins.tcl $(TECH_DIR)/tech.tcl
+FLOW_COMMON := flow/common.tcl flow/procs.tcl flow/$(PART).tcl tech/margins.tcl tech/layer_rc.tcl $(TECH_DIR)/tech.tcl
 PART_SDC := constraints/$(PART)_flow.sdc constraints/$(PART)_func.sdc
 
 .PHONY: tech part-synth part-scan part-floorplan part-pdn part-global part-place part-cts part-groute part-droute part-eco part-final part-views part-picture ci-flow ci-floorplan FORCE

@@ -23,7 +23,7 @@ TOP_RTL := $(shell if [ -f design.json ]; then python3 -c 'import json,sys; prin
 # The earlier stage is built first, as an order-only prerequisite of the stamp.
 TOP_ENV := BUILD_DIR=build THREADS=$(TOP_THREADS) RTL_FILES="$(TOP_RTL)" PART_LEF=$(TOP_PART_LEF) PART_GDS=$(PART_DIR)/6_final.gds \
 	PART_LIB_SLOW=$(TOP_PART_SLOW) PART_LIB_FAST=$(TOP_PART_FAST)
-TOP_COMMON := flow/top_common.tcl flow/procs.tcl tech/margins.tcl $(TOP_PART_VIEWS)
+TOP_COMMON := flow/top_common.tcl flow/procs.tcl tech/margins.tcl tech/layer_rc.tcl $(TOP_PART_VIEWS)
 TOP_SDC := constraints/$(TOP)_flow.sdc constraints/$(TOP)_func.sdc constraints/$(TOP)_crossings.sdc
 
 define top_stage
