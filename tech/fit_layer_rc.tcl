@@ -21,6 +21,8 @@ if {[info exists ::env(LAYER_RC_LEVEL)]} {
     }
 
     read_db $out/6_final.odb
+    # The fit starts from the kit's values, not from the flow's fitted ones.
+    set ::kit_wire_values 1
     set_wire_estimates
     set ::clock_tree_built 1
     read_constraints $flow_sdc
