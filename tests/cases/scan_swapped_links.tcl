@@ -10,7 +10,7 @@ proc scan_load {net} {
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+        if {[string match {[BH][UB]*} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
             set found [scan_load [[$inst findITerm Y] getNet]]
             if {$found ne ""} { return $found }
         }
