@@ -34,6 +34,16 @@ release_1_0     scx_top   clock tree   -7.1 [5]_  -7.1       0 (+1.6)   n/a     
 release_1_0     scx_top   global route -5.1 [5]_  -6.2       0 (+7.6)   0        n/a        3,930.1
 release_1_0     scx_top   routed       0 (+11.7)  0          0 (+6.8)   0        0          3,930.1
 release_1_0     scx_top   sign-off     0 (+25.1)  0          0 (+7.0)   0        0 [2]_     3,930.2
+release_1_1     scx_part  placement    0 (+60.0)  0          -13.2      n/a      n/a        2,324.2
+release_1_1     scx_part  clock tree   0 (+12.6)  0          0 (+14.9)  n/a      n/a        2,683.6
+release_1_1     scx_part  global route 0 (+9.7)   0          0 (+10.7)  0        n/a        2,683.9
+release_1_1     scx_part  routed       0 (+25.4)  0          0 (+13.1)  0        0          2,685.2
+release_1_1     scx_part  sign-off     0 (+26.8)  0          0 (+13.1)  0        0 [2]_     2,685.2
+release_1_1     scx_top   placement    0 (+94.6)  0          -20.2      n/a      n/a        3,332.6
+release_1_1     scx_top   clock tree   0 (+29.2)  0          0 (+14.9)  n/a      n/a        3,906.1
+release_1_1     scx_top   global route 0 (+10.9)  0          -30.4 [6]_ 0        n/a        3,964.7
+release_1_1     scx_top   routed       0 (+2.6)   0          0 (+5.0)   0        0          3,968.3
+release_1_1     scx_top   sign-off     0 (+26.6)  0          0 (+5.0)   0        0 [2]_     3,968.3
 =============== ========= ============ ========== ========== ========== ======== ========== ==========
 
 .. [1] Standard cells and macros together.
@@ -43,6 +53,9 @@ release_1_0     scx_top   sign-off     0 (+25.1)  0          0 (+7.0)   0       
 .. [5] Under the flow's SDC, which checks the partitions' inputs with 20 ps
    more setup uncertainty than sign-off. The worst path was ``scan_in[19]``
    into ``u_part3``.
+.. [6] Global route read the clock pins of ``u_part2`` and ``u_part3`` up
+   to 140 ps later than the tree stage (part_correlate_06). The routed
+   database met hold.
 
 Bench runs
 ----------
@@ -74,4 +87,9 @@ top_cts_02        trial        top hold buffers after the tree, 5,325 to 1,652
 reset_check_01    pass         lost resets caught, 72 to 81 of 100
 release_1_0       see record   layer RC 14.6% / 41.8%, top margins 45.5 / 82.1 ps, flat
                                hold -17.0 ps at FF
+part_eco_02       trial        partition ECO to 13 ps of hold, +4.6 to +13.0 ps at FF
+top_cts_03        trial        partition clock pins balanced, global route +14.3 / +8.9 ps
+part_correlate_06 fail         fitted values in the flow, 13.6% / 40.9%, top margins
+                               162.2 / 91.9 ps
+release_1_1       see record   flat hold passes, flat setup -13.9 ps at SS
 ================= ============ ==========================================================

@@ -1,28 +1,28 @@
 name,figure,value
 scx_part,bench_batch_cycles,865
-scx_part,cell_area_um2,2721.94
+scx_part,cell_area_um2,2685.15
 scx_part,core_area_um2,9105.38
 scx_part,die_area_um2,9950.79
 scx_part,excepted_endpoints,0
 scx_part,exceptions,2
-scx_part,hold_slack_ns,0.004638
+scx_part,hold_slack_ns,0.013089
 scx_part,period_ns,1.25
-scx_part,power_mw,26.2767
-scx_part,setup_slack_ns,0.034696
+scx_part,power_mw,26.2193
+scx_part,setup_slack_ns,0.026764
 scx_part,synth_cells,11964
 scx_part,timed_endpoints,19412
-scx_part,wire_length_um,98750.5
+scx_part,wire_length_um,97846.3
 scx_top,bench_batch_cycles,865
-scx_top,cell_area_um2,3930.17
+scx_top,cell_area_um2,3968.25
 scx_top,core_area_um2,74051.8
 scx_top,die_area_um2,74732.6
 scx_top,excepted_endpoints,228
 scx_top,exceptions,18
-scx_top,hold_slack_ns,0.006988
+scx_top,hold_slack_ns,0.005049
 scx_top,max_delays_ns,1.25
 scx_top,period_ns,1.25
-scx_top,power_mw,132.631
-scx_top,setup_slack_ns,0.025074
+scx_top,power_mw,132.282
+scx_top,setup_slack_ns,0.026589
 scx_top,synth_cells,17465
 scx_top,timed_endpoints,27284
-scx_top,wire_length_um,307619
+scx_top,wire_length_um,316109
