@@ -8,8 +8,8 @@ the interface specification. These notes cover what the buffer chip around
 the block must provide and what the block hands over.
 
 Each figure names the run that made it. Unless another run is named, they
-come from the release build, release_1_0, in which both levels were built
-from an empty build folder and signed off. Figures that rest on the SRAM
+come from the release build, release_1_1, in which both levels were built
+from an empty build folder and passed sign-off. Figures that rest on the SRAM
 macros' typical-only views are estimates.
 
 Ports and budgets
@@ -77,30 +77,35 @@ The port budgets hold only if the chip's tree drives ``clk`` and ``pclk``
 early by the block's insertion delay, so that the block's registers clock
 together with the chip's own. The mean register arrival is the figure to
 meet. Sign-off reads it from the clock pin to the block's registers
-(release_1_0):
+(release_1_1):
 
 ===================================== ================= ========= =================
 figure                                SS                TT        FF
 ===================================== ================= ========= =================
-``clk``, mean register arrival        613.2 ps          464.2 ps  381.2 ps
-``clk``, registers                    584.5 to 639.8 ps           364.4 to 399.1 ps
-``clk``, skew                         55.3 ps                     34.7 ps
-``pclk``, mean register arrival       126.7 ps          92.7 ps   74.2 ps
-``pclk``, registers                   122.7 to 130.7 ps           70.9 to 78.6 ps
+``clk``, mean register arrival        581.4 ps          438.4 ps  359.6 ps
+``clk``, registers                    543.5 to 622.1 ps           333.8 to 414.9 ps
+``clk``, skew                         78.6 ps                     81.1 ps
+``pclk``, mean register arrival       127.1 ps          93.0 ps   74.5 ps
+``pclk``, registers                   123.3 to 131.1 ps           71.4 to 78.8 ps
 ===================================== ================= ========= =================
 
 The means are sign-off's clock arrival figures. The register ranges and skew
 come from the finish stage's clock report of the same layout, which has no
 typical corner. The top's Liberty views give the clock pins' tree paths for
-a tree builder that reads them: for ``clk`` at most 654.6 ps at the slow
-corner and 407.7 ps at the fast, for ``pclk`` 134.1 ps and 80.2 ps (rising
-edge, release_1_0).
+a tree builder that reads them: for ``clk`` at most 635.1 ps at the slow
+corner, for ``pclk`` 134.4 ps at the slow corner and 80.4 ps at the fast
+(rising edge, release_1_1). The fast view's ``clk`` maximum of 267.8 ps is
+below its own minimum of 281.4 ps and below the registers' range at FF, so
+the clock report's range should be used at the fast corner instead.
 
 The ``clk`` delay is long because each partition brings its own tree of
-about 250 ps, so the top drives the partitions' clock pins at 279.0 to
-314.7 ps at SS and its own registers later to match. The routed top holds
-2,070 hold buffers, most of them behind the stream's data inputs
-(top_cts_02, release_1_0).
+about 250 ps. The top's tree places a clock buffer at each partition's clock
+pin and reaches the pins at 318.9 to 378.7 ps at SS. The registers of
+``u_part0`` and ``u_part1`` are then clocked at 576.9 and 567.0 ps, close to
+the top's mean of 581.4 ps, and those of ``u_part2`` and ``u_part3`` at 622.3
+and 626.8 ps, up to 45.4 ps after it. The routed top holds 2,492 hold
+buffers among its 23,988 placed cells, most of them on register data inputs
+(release_1_1).
 
 Resets
 ------
@@ -133,10 +138,10 @@ corner at (366.768, 203.760) um. It belongs to the CXL transaction layer and
 is kept free of rows, cells, routing on every layer, pins and the power grid
 of this block (derived in top_floorplan_01). The top's LEF abstract obstructs
 each layer over the L alone, as two rectangles, so a placer or router that
-reads it can use the notch (release_1_0).
+reads it can use the notch (release_1_1).
 
 Pin positions, from the top's LEF abstract (top_signoff_03, unchanged in
-release_1_0):
+release_1_1):
 
 ============================== ====== ===== ============================
 pins                           edge   layer position (um)
@@ -187,9 +192,9 @@ typical-only views:
 ============ ====== ================================ ================================ ===============
 level        share  VDD                              VSS                              run
 ============ ====== ================================ ================================ ===============
-``scx_top``  1.5%   1.06% (7.41 mV)                  1.11% (7.74 mV)                  release_1_0
-``scx_part`` 1.0%   0.45%                            0.50%                            release_1_0
-sum          2.5%   1.51%                            1.61%
+``scx_top``  1.5%   1.06% (7.39 mV)                  1.10% (7.73 mV)                  release_1_1
+``scx_part`` 1.0%   0.56%                            0.59%                            release_1_1
+sum          2.5%   1.62%                            1.69%
 ============ ====== ================================ ================================ ===============
 
 The drop is counted from the bumps, so the drop in the package and the bumps
@@ -209,15 +214,15 @@ what their typical-only Liberty gives (4.4 mW each on this workload) plus the
 ================================== ========== ===============
 item                               power      run
 ================================== ========== ===============
-``scx_top``, total                 132.6 mW   release_1_0
-four partitions, 26.3 mW each      105.1 mW   release_1_0
-four beat-buffer macros            21.8 mW    release_1_0
-top's own cells                    5.8 mW     release_1_0
-of which the clock network         2.9 mW     release_1_0
+``scx_top``, total                 132.3 mW   release_1_1
+four partitions, 26.2 mW each      104.9 mW   release_1_1
+four beat-buffer macros            21.8 mW    release_1_1
+top's own cells                    5.7 mW     release_1_1
+of which the clock network         2.8 mW     release_1_1
 ================================== ========== ===============
 
-Inside a partition, 22.2 mW of the 26.3 mW is in its five macros
-(release_1_0). The workload takes 2,127 nJ in all.
+Inside a partition, 22.2 mW of the 26.2 mW is in its five macros
+(release_1_1). The workload takes 2,122 nJ in all.
 
 Test
 ----
@@ -230,15 +235,15 @@ simulation gives the inversion of each chain.
 ================== ============ ======= ============================ ===============
 chains             owner        clock   flops a chain                run
 ================== ============ ======= ============================ ===============
-0 to 2             ``scx_top``  clk     1,694                        release_1_0
-3                  ``scx_top``  pclk    66                           release_1_0
-4k+4 to 4k+7       ``u_partk``  clk     1,072, 1,071, 1,072, 1,072   release_1_0
+0 to 2             ``scx_top``  clk     1,694                        release_1_1
+3                  ``scx_top``  pclk    66                           release_1_1
+4k+4 to 4k+7       ``u_partk``  clk     1,072, 1,072, 1,072, 1,071   release_1_1
 ================== ============ ======= ============================ ===============
 
 That is 22,296 scan flops, 5,148 of the top's own and 4,287 in each
 partition, as the chain trace of ``make handoff`` reads them. The shift test
 on the final top passed every chain with 3,452 shifts and no mismatch or
-unknown (release_1_0). The tree stage stitches every chain again in the
+unknown (release_1_1). The tree stage stitches every chain again in the
 order of the clock tree, so a chain's flops are not in placement order.
 
 The longest chain sets the number of shift cycles per pattern. That is the
@@ -290,8 +295,8 @@ and the chain trace on a partition with a lost scan input.
   set each port delay against the register pin that sign-off chose.
 * The SRAM macros' cells in both GDS files are empty, because the kit has no
   layout for them.
-* The release package was made by ``make signoff`` in release_1_0, at
-  commit ``8efabd0``. Its manifest marks the checkout as modified, because
+* The release package was made by ``make signoff`` in release_1_1, at
+  commit ``cc1dc4b``. Its manifest marks the checkout as modified, because
   sign-off's ``--record`` had written ``runs/signoff.csv`` earlier in the
   same run.
 
@@ -318,9 +323,11 @@ Open items
   fast corners only.
 * The top's shift time could be cut by splitting its ``clk`` chains, as
   above.
-* Flat timing of the release build misses hold at FF at the heads of the
-  top's chains 1 and 0, by 17.0 ps from ``scan_in[1]`` (func) and 6.4 ps
-  from ``scan_in[0]`` (shift), when the port budget counts from the mean of
-  every register, the partitions' too. Sign-off, which counts from the top's
-  own registers, passes. Until this is closed, the chip's scan source should
-  hold ``scan_in`` that much longer than the budget asks.
+* Flat timing of the release build meets hold at FF in both modes, but in
+  func it misses setup at SS by 13.9 ps from ``scan_in[13]`` to the head of
+  ``u_part2``'s chain 1 (``u_batch_fill.link_digit1[3]_reg``), when the port
+  budget counts from the mean of every register, the partitions' too. The
+  path carries two hold buffers at each level. Sign-off, which counts from
+  the top's own registers, passes. Until this is closed, the chip's scan
+  source should drive ``scan_in`` that much earlier than the func budget
+  asks (release_1_1).

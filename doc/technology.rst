@@ -106,13 +106,21 @@ value for the placement estimate, which is reported and not held to the
 limit.
 
 The result is ``tech/layer_rc.tcl``, written by ``make layer-rc`` and
-committed with a first line that names its generator. The flow does not read
-it. ``set_wire_estimates`` in ``flow/common.tcl`` and ``flow/top_common.tcl``
-sources the kit's ``setRC.tcl`` and puts the clock wire on M5, and the top
-also gives M8 and M9 their grid resistance. With the fitted file sourced
-after the kit's values, the top's global route overflowed at channel 2's
-port wires, and with less M7 kept back it ended with setup and hold misses
-(part_correlate_05), so the release build uses the kit's values.
+committed with a first line that names its generator. ``set_wire_estimates``
+in ``flow/common.tcl`` and ``flow/top_common.tcl`` sources the kit's
+``setRC.tcl``, then the fitted file, and puts the clock wire on M5. The top
+also gives M8 and M9 their grid resistance. Every stage of both levels reads
+the fit, and the file is a stamp input of each. The fit itself sets
+``kit_wire_values`` and starts from the kit's values alone.
+
+The fitted M6 and M7 are 21% and 33% more resistive than the kit's, so long
+clock wires on them come out slower at global route than the tree stage's
+M5 estimate. On the top, two unbuffered clock wires of about 130 um and
+140 um feed ``u_part2`` and ``u_part3``, and global route read their clock
+pins up to 140 ps later than the tree stage (part_correlate_06). A trial
+that buffered clock wires over 60 um at the tree stage
+(``repair_clock_nets -max_wire_length 60``) brought global route within 20
+to 35 ps of the tree stage. The flow does not do this yet.
 
 ================= ================================== ============== ===============
 run               scope                              kit values     fitted
@@ -121,6 +129,7 @@ part_correlate_01 partition of part_route_01         18.9% / 80.4%  17.8% / 48.4
 part_correlate_02 partition of part_signoff_03       18.5% / 90.7%  18.0% / 49.8%
 part_correlate_03 whole engine                       20.9% / 115.3% 24.8% / 57.9%
 part_correlate_04 whole engine, coupling at own node 14.3% / 49.7%  12.8% / 41.4%
+part_correlate_06 whole engine, release_1_1          14.8% / 48.0%  13.6% / 40.9%
 ================= ================================== ============== ===============
 
 The release build's own figures are in the release record.
@@ -162,6 +171,8 @@ part_correlate_01 scx_part   8.3 / -0.3 ps             9.6 / -2.3 ps
 part_correlate_02 scx_part   12.1 / +6.4 ps            8.2 / +1.0 ps
 part_correlate_04 scx_part   12.1 / +6.4 ps            8.2 / +1.0 ps
 part_correlate_04 scx_top    67.1 / +10.5 ps           94.7 / -3.5 ps
+part_correlate_06 scx_part   12.3 / +5.2 ps            9.2 / +3.3 ps
+part_correlate_06 scx_top    162.2 / +38.6 ps          91.9 / -18.2 ps
 ================= ========== ========================= ===========================
 
 The partition passes, and the top fails both stages. Reading every session
