@@ -46,7 +46,8 @@ The design is not signed off on everything the requirements ask:
   functional mode, from `scan_in[13]` into `u_part2`'s scan input, where
   sign-off through the partition's views passes with +26.6 ps.
 
-These three are listed in `signoff/pending`. Figures that rest on the SRAM
+These three, and the top's hold buffers at 10.4% of its cells, are listed
+in `signoff/pending`. Figures that rest on the SRAM
 macros' typical-only views (power, IR drop, slack through the macros) are
 estimates.
 
