@@ -111,6 +111,22 @@ for {set round 1} {$round <= 4} {incr round} {
     set groups [register_groups]
 }
 
+# LONG CLOCK WIRES
+# The tree left the branch of u_part2 and u_part3 on two unbuffered wires of
+# about 130 and 140 um. This stage estimates clock wires on M5, and global
+# route under the fitted M6 and M7 values read those partitions' clock pins
+# up to 143 ps later than this stage did, so the balancing below worked on
+# pins that routing moved. Clock wires over 60 um get clock buffers (every
+# other buffer barred), before the balancing, so that it sees them: in a trial
+# with this repair after the balancing, global route read the partitions'
+# clock pins 20 to 35 ps over this stage (part_correlate_06, T7).
+foreach cell $off_list { set_dont_use $cell }
+repair_clock_nets -max_wire_length 60
+foreach cell $off_list { unset_dont_use $cell }
+detailed_placement
+estimate_parasitics -placement
+set groups [register_groups]
+
 # PARTITION CLOCK PINS
 # The tree builder left the partitions' registers (the clock pin's arrival
 # plus the slow view's insertion delay) 49 to 84 ps before the top's register
