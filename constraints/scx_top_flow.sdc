@@ -34,7 +34,14 @@ set_clock_uncertainty -setup 60 [get_pins u_part*/clk]
 # reach the top's own registers, missed hold there by up to 17.0 ps. The tree
 # stage now brings the partitions' registers to the top's register mean at
 # SS (PARTITION CLOCK PINS in flow/top_cts.tcl), which left their mean about
-# 13 ps before the top's at FF in a trial tree. The flow repairs those inputs
-# for 20 ps more hold than sign-off asks. The write-port inputs reach the
-# partitions and keep sign-off's figure.
-set_input_delay {*}$core -min -20 [concat $stream_inputs $core_scan_inputs]
+# 13 ps before the top's at FF in a trial tree. The flow repaired those inputs
+# for 20 ps more hold than sign-off asks (release_1_1). Since the tree stage
+# buffers the long clock wires before it balances the partitions, global
+# route reads the partitions' registers at FF 3 ps before to 31 ps after the
+# top's register mean (top_cts_04), so flat timing's reference no longer
+# comes before the top's, and the stream's data inputs keep sign-off's
+# figure: the budget had cost them about 130 hold buffers (trial T8). The
+# scan inputs keep it, since without their hold buffers a scan input's
+# unbuffered wire into u_part3 missed setup at global route (T8). The
+# write-port inputs reach the partitions and keep sign-off's figure.
+set_input_delay {*}$core -min -20 $core_scan_inputs

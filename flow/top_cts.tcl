@@ -168,14 +168,21 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 
 # Each beat buffer clock pin gets a clock buffer of its own on the ancestor
-# net, above the nearest leaf buffer below the pin's own net, whose arrival comes closest to
-# macro_lead before the register mean at the slow corner. The macro's inputs
-# need about 50 ps of hold at every corner, and the lead shrinks with the tree
-# at the fast one: a lead of 50 ps took 488 hold buffers on them. Their setup
-# slack is over 500 ps, and the read data gains what the inputs give.
-set macro_lead 120
-set target [expr {[mean [concat {*}[dict values $groups]]] - $macro_lead}]
+# net, above the nearest leaf buffer below the pin's own net, whose arrival
+# comes closest to its lead before the register mean at the slow corner. The
+# write clock leads by write_lead: the macro's inputs need about 50 ps of hold
+# at every corner, and the lead shrinks with the tree at the fast one (a lead
+# of 50 ps took 488 hold buffers on them, 90 ps took 325). Their setup slack
+# is over 500 ps. The read clock leads by read_lead: the macro's typical-only
+# view gives the same clock-to-output at every corner while the tree's delay
+# grows at SS, and a read lead of 120 ps left the read data 5 ps short of hold
+# at SS, one hold buffer on each of the 256 read data registers (top_cts_04).
+set write_lead 120
+set read_lead 95
+set register_mean [mean [concat {*}[dict values $groups]]]
 dict for {name entry} $buffer_clocks {
+    set lead [expr {[string match */rclk $name] ? $read_lead : $write_lead}]
+    set target [expr {$register_mean - $lead}]
     lassign $entry iterm top
     lassign [$iterm getAvgXY] - x y
     set leaf ""
@@ -200,7 +207,7 @@ dict for {name entry} $buffer_clocks {
     while {1} {
         set driver [driver_of $net]
         set at [expr {$driver eq "" ? 0.0 : [arrival_ps $driver]}]
-        set miss [expr {abs($at + $macro_lead / 2.0 - $target)}]
+        set miss [expr {abs($at + $lead / 2.0 - $target)}]
         if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $net $at] }
         if {$driver eq "" || [[[$driver getInst] getMaster] getName] ni $clock_buffers} break
         set net [[[$driver getInst] findITerm A] getNet]
