@@ -24,9 +24,13 @@ buffers barred, after the gated-branch balancing and before the partition
 clock balancing (commit ``a916864``). On the placement of release_1_1 it
 buffered 6 nets with 10 buffers. The partition balancing then gave
 ``u_part0`` and ``u_part1`` a buffer each and left ``u_part2`` and
-``u_part3`` alone. Figures from the build of that commit, resumed from the
-top's tree stage on a copy of the release_1_1 build folder (release_1_2's
-first candidate, log lines of its stages):
+``u_part3`` alone. Figures from a build of that commit, resumed from the
+top's tree stage on a copy of the release_1_1 build folder (its stages' log
+lines). That build's detailed route was stopped in its fourth optimization
+iteration, when the machine ran out of memory with a second top's placement
+running beside it: the router held 48 GB when the kernel stopped it, where
+release_1_1's peaked at 23.7 GB. It was not run again: the build of change 2 below
+took its place.
 
 ========================= ============================ ============================
 partition clock pin at SS release_1_1                  ``a916864``
