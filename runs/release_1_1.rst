@@ -20,9 +20,9 @@ Sign-off
 ========= ================ ================ ====================================
 level     ``--record``     ``--release``    figures
 ========= ================ ================ ====================================
-scx_part  SIGNOFF PASS, 28 SIGNOFF PASS, 29  setup +26.8 ps SS, hold +13.1 ps FF
+scx_part  SIGNOFF PASS, 28 SIGNOFF PASS, 29 setup +26.8 ps SS, hold +13.1 ps FF
           checks           checks
-scx_top   SIGNOFF PASS, 29 SIGNOFF PASS, 30  setup +26.6 ps SS, hold +5.0 ps FF
+scx_top   SIGNOFF PASS, 29 SIGNOFF PASS, 30 setup +26.6 ps SS, hold +5.0 ps FF
           checks                            (shift +1,091 and +5.0 ps)
 ========= ================ ================ ====================================
 

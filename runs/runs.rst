@@ -44,6 +44,11 @@ release_1_1     scx_top   clock tree   0 (+29.2)  0          0 (+14.9)  n/a     
 release_1_1     scx_top   global route 0 (+10.9)  0          -30.4 [6]_ 0        n/a        3,964.7
 release_1_1     scx_top   routed       0 (+2.6)   0          0 (+5.0)   0        0          3,968.3
 release_1_1     scx_top   sign-off     0 (+26.6)  0          0 (+5.0)   0        0 [2]_     3,968.3
+release_1_2     scx_top   placement    0 (+94.6)  0          -14.6      n/a      n/a        3,332.6
+release_1_2     scx_top   clock tree   0 (+36.1)  0          0 (+14.9)  n/a      n/a        3,886.4
+release_1_2     scx_top   global route 0 (+25.3)  0          0 (+10.1)  0        n/a        3,904.1
+release_1_2     scx_top   routed       0 (+40.4)  0          0 (+9.7)   0        0          3,905.1
+release_1_2     scx_top   sign-off     0 (+65.1)  0          0 (+9.7)   0        0 [2]_     3,905.1
 =============== ========= ============ ========== ========== ========== ======== ========== ==========
 
 .. [1] Standard cells and macros together.
@@ -92,4 +97,7 @@ top_cts_03        trial        partition clock pins balanced, global route +14.3
 part_correlate_06 fail         fitted values in the flow, 13.6% / 40.9%, top margins
                                162.2 / 91.9 ps
 release_1_1       see record   flat hold passes, flat setup -13.9 ps at SS
+top_cts_04        trial        long clock wires before the partition balancing, beat
+                               buffer read lead; tree-stage hold buffers 2,133 to 1,866
+release_1_2       see record   flat timing passes, top hold buffers 1,836 (7.9%)
 ================= ============ ==========================================================

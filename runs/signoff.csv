@@ -13,16 +13,16 @@ scx_part,synth_cells,11964
 scx_part,timed_endpoints,19412
 scx_part,wire_length_um,97846.3
 scx_top,bench_batch_cycles,865
-scx_top,cell_area_um2,3968.25
+scx_top,cell_area_um2,3905.14
 scx_top,core_area_um2,74051.8
 scx_top,die_area_um2,74732.6
 scx_top,excepted_endpoints,228
 scx_top,exceptions,18
-scx_top,hold_slack_ns,0.005049
+scx_top,hold_slack_ns,0.009746
 scx_top,max_delays_ns,1.25
 scx_top,period_ns,1.25
-scx_top,power_mw,132.282
-scx_top,setup_slack_ns,0.026589
+scx_top,power_mw,132.296
+scx_top,setup_slack_ns,0.065082
 scx_top,synth_cells,17465
 scx_top,timed_endpoints,27284
-scx_top,wire_length_um,316109
+scx_top,wire_length_um,314462
