@@ -60,7 +60,7 @@ pass over the plan and the requirements alone, in which nothing was run.
      - The flow's shift constraints leave ``scan_en`` free. Sign-off holds
        it at 1. Chains never mix clock domains or end on a synchronizer's
        first stage.
-     - Scan shift simulation through all 20 chains on the final layouts, which the tree stage stitches again along the clock tree. Sign-off timing in ``shift`` passes at both levels (release_1_1: top setup +1,091 ps, hold +5.0 ps).
+     - Scan shift simulation through all 20 chains on the final layouts, which the tree stage stitches again along the clock tree. Sign-off timing in ``shift`` passes at both levels (release_1_2: top setup +1,088.8 ps, hold +9.7 ps).
    * - R6
      - A register bank whose clock gate is closed (merge stalled on AWREADY)
        kept its contents through the synchronous reset, and pre-reset lines
@@ -99,7 +99,7 @@ pass over the plan and the requirements alone, in which nothing was run.
      - minor
      - The ``m_axi_`` ports get their own budget: at most 400 ps in the
        partition, BUFx4 or stronger drivers, about 185 ps for the top.
-     - Partition sign-off runs part_signoff_01 and part_signoff_03 hold the ``m_axi_`` budgets. Channel 2 routes on M7 over ``u_part1`` with no overflow (top_groute_01) and no router marker (top_route_01). With channel 2's input buffers at their ports, sign-off meets every write port (release_1_1, SIGNOFF PASS), and flat timing of the release top meets them with +20.7 ps setup at SS and +26.8 ps hold at FF (release_1_1). The earlier 12.7 ps miss came from the port's outside driver on the whole wire (top_signoff_01); the earlier flat figures annotated one copy only (top_flat_02).
+     - Partition sign-off runs part_signoff_01 and part_signoff_03 hold the ``m_axi_`` budgets. Channel 2 routes on M7 over ``u_part1`` with no overflow (top_groute_01) and no router marker (top_route_01). With channel 2's input buffers at their ports, sign-off meets every write port (release_1_2, SIGNOFF PASS), and flat timing of the release top meets them with +14.4 ps setup at SS and +33.7 ps hold at FF (release_1_2). The earlier 12.7 ps miss came from the port's outside driver on the whole wire (top_signoff_01); the earlier flat figures annotated one copy only (top_flat_02).
    * - S1
      - A flush closed the batch in the crossbar, after the beat buffer, so
        it overtook up to 100 accepted beats. Those beats then waited in a
@@ -124,7 +124,7 @@ pass over the plan and the requirements alone, in which nothing was run.
      - serious
      - About 150 ps of the 585 ps is reserved for that latency, and the
        partition takes at most 250 ps on its ``m_axi_`` outputs.
-     - The partition's SDC takes 250 ps on its ``m_axi_`` outputs, held in runs part_signoff_01 and part_signoff_03. The top's tree of release_1_1 clocks the registers of ``u_part0`` and ``u_part1`` 4.5 and 14.4 ps before the top's register mean at SS, and those of ``u_part2`` and ``u_part3`` 40.9 and 45.4 ps after it, so at most 45.4 ps of the 150 ps reserve is used. Flat timing of the release top meets setup on every write port with +20.7 ps at SS (release_1_1).
+     - The partition's SDC takes 250 ps on its ``m_axi_`` outputs, held in runs part_signoff_01 and part_signoff_03. The top's tree of release_1_2 clocks the four partitions' registers 3 to 19 ps before the top's register mean at SS (routed, before the ECO), so the write ports launch early and use none of the 150 ps reserve. Flat timing of the release top meets setup on every write port with +14.4 ps at SS (release_1_2).
    * - S4
      - A batch size below four could hang the crossbar, since one close did
        not make room for a four-element beat of one channel.

@@ -8,8 +8,9 @@ the interface specification. These notes cover what the buffer chip around
 the block must provide and what the block hands over.
 
 Each figure names the run that made it. Unless another run is named, they
-come from the release build, release_1_1, in which both levels were built
-from an empty build folder and passed sign-off. Figures that rest on the SRAM
+come from the release build, release_1_2, in which the top was built again
+from its placement on release_1_1's partition, and both levels passed
+sign-off; release_1_1 built both levels from an empty build folder. Figures that rest on the SRAM
 macros' typical-only views are estimates.
 
 Ports and budgets
@@ -77,35 +78,36 @@ The port budgets hold only if the chip's tree drives ``clk`` and ``pclk``
 early by the block's insertion delay, so that the block's registers clock
 together with the chip's own. The mean register arrival is the figure to
 meet. Sign-off reads it from the clock pin to the block's registers
-(release_1_1):
+(release_1_2):
 
 ===================================== ================= ========= =================
 figure                                SS                TT        FF
 ===================================== ================= ========= =================
-``clk``, mean register arrival        581.4 ps          438.4 ps  359.6 ps
-``clk``, registers                    543.5 to 622.1 ps           333.8 to 414.9 ps
-``clk``, skew                         78.6 ps                     81.1 ps
+``clk``, mean register arrival        592.1 ps          446.4 ps  365.3 ps
+``clk``, registers                    555.1 to 628.3 ps           339.1 to 388.7 ps
+``clk``, skew                         73.2 ps                     49.5 ps
 ``pclk``, mean register arrival       127.1 ps          93.0 ps   74.5 ps
-``pclk``, registers                   123.3 to 131.1 ps           71.4 to 78.8 ps
+``pclk``, registers                   123.3 to 131.1 ps           71.3 to 78.8 ps
 ===================================== ================= ========= =================
 
 The means are sign-off's clock arrival figures. The register ranges and skew
 come from the finish stage's clock report of the same layout, which has no
 typical corner. The top's Liberty views give the clock pins' tree paths for
-a tree builder that reads them: for ``clk`` at most 635.1 ps at the slow
-corner, for ``pclk`` 134.4 ps at the slow corner and 80.4 ps at the fast
-(rising edge, release_1_1). The fast view's ``clk`` maximum of 267.8 ps is
-below its own minimum of 281.4 ps and below the registers' range at FF, so
-the clock report's range should be used at the fast corner instead.
+a tree builder that reads them (rising edge, release_1_2): for ``clk``
+317.8 to 643.3 ps at the slow corner and 198.8 to 397.3 ps at the fast, for
+``pclk`` 117.3 to 134.4 ps and 68.6 to 80.4 ps. The minima are the
+partitions' clock pins, whose own trees add about 250 ps. Release_1_1's
+fast view gave a ``clk`` maximum under its own minimum; the cause was not
+found, and this build's views do not show it.
 
 The ``clk`` delay is long because each partition brings its own tree of
-about 250 ps. The top's tree places a clock buffer at each partition's clock
-pin and reaches the pins at 318.9 to 378.7 ps at SS. The registers of
-``u_part0`` and ``u_part1`` are then clocked at 576.9 and 567.0 ps, close to
-the top's mean of 581.4 ps, and those of ``u_part2`` and ``u_part3`` at 622.3
-and 626.8 ps, up to 45.4 ps after it. The routed top holds 2,492 hold
-buffers among its 23,988 placed cells, most of them on register data inputs
-(release_1_1).
+about 250 ps. The top's tree buffers its long clock wires, places a clock
+buffer at the clock pins of ``u_part0`` and ``u_part1``, and reaches the
+partitions' pins at 325.1 to 341.0 ps at SS (routed, before the ECO). Their
+registers are then clocked at 573.1 to 589.0 ps, 3 to 19 ps before the top's
+mean of 592.1 ps. The routed top holds 1,836 hold buffers among its 23,345
+placed cells, 705 of them on the stream's data path into the beat buffer
+(release_1_2).
 
 Resets
 ------
@@ -192,7 +194,7 @@ typical-only views:
 ============ ====== ================================ ================================ ===============
 level        share  VDD                              VSS                              run
 ============ ====== ================================ ================================ ===============
-``scx_top``  1.5%   1.06% (7.39 mV)                  1.10% (7.73 mV)                  release_1_1
+``scx_top``  1.5%   1.06% (7.39 mV)                  1.10% (7.73 mV)                  release_1_2
 ``scx_part`` 1.0%   0.56%                            0.59%                            release_1_1
 sum          2.5%   1.62%                            1.69%
 ============ ====== ================================ ================================ ===============
@@ -214,15 +216,15 @@ what their typical-only Liberty gives (4.4 mW each on this workload) plus the
 ================================== ========== ===============
 item                               power      run
 ================================== ========== ===============
-``scx_top``, total                 132.3 mW   release_1_1
+``scx_top``, total                 132.3 mW   release_1_2
 four partitions, 26.2 mW each      104.9 mW   release_1_1
-four beat-buffer macros            21.8 mW    release_1_1
-top's own cells                    5.7 mW     release_1_1
-of which the clock network         2.8 mW     release_1_1
+four beat-buffer macros            21.8 mW    release_1_2
+top's own cells                    5.7 mW     release_1_2
+of which the clock network         2.8 mW     release_1_2
 ================================== ========== ===============
 
 Inside a partition, 22.2 mW of the 26.2 mW is in its five macros
-(release_1_1). The workload takes 2,122 nJ in all.
+(release_1_1). The workload takes 2,122 nJ in all (release_1_2).
 
 Test
 ----
@@ -235,15 +237,15 @@ simulation gives the inversion of each chain.
 ================== ============ ======= ============================ ===============
 chains             owner        clock   flops a chain                run
 ================== ============ ======= ============================ ===============
-0 to 2             ``scx_top``  clk     1,694                        release_1_1
-3                  ``scx_top``  pclk    66                           release_1_1
-4k+4 to 4k+7       ``u_partk``  clk     1,072, 1,072, 1,072, 1,071   release_1_1
+0 to 2             ``scx_top``  clk     1,694                        release_1_2
+3                  ``scx_top``  pclk    66                           release_1_2
+4k+4 to 4k+7       ``u_partk``  clk     1,072, 1,072, 1,072, 1,071   release_1_2
 ================== ============ ======= ============================ ===============
 
 That is 22,296 scan flops, 5,148 of the top's own and 4,287 in each
 partition, as the chain trace of ``make handoff`` reads them. The shift test
 on the final top passed every chain with 3,452 shifts and no mismatch or
-unknown (release_1_1). The tree stage stitches every chain again in the
+unknown (release_1_2). The tree stage stitches every chain again in the
 order of the clock tree, so a chain's flops are not in placement order.
 
 The longest chain sets the number of shift cycles per pattern. That is the
@@ -295,8 +297,8 @@ and the chain trace on a partition with a lost scan input.
   set each port delay against the register pin that sign-off chose.
 * The SRAM macros' cells in both GDS files are empty, because the kit has no
   layout for them.
-* The release package was made by ``make signoff`` in release_1_1, at
-  commit ``cc1dc4b``. Its manifest marks the checkout as modified, because
+* The release package was made by ``make signoff`` in release_1_2, at
+  commit ``1aac04c``. Its manifest marks the checkout as modified, because
   sign-off's ``--record`` had written ``runs/signoff.csv`` earlier in the
   same run.
 
@@ -323,11 +325,9 @@ Open items
   fast corners only.
 * The top's shift time could be cut by splitting its ``clk`` chains, as
   above.
-* Flat timing of the release build meets hold at FF in both modes, but in
-  func it misses setup at SS by 13.9 ps from ``scan_in[13]`` to the head of
-  ``u_part2``'s chain 1 (``u_batch_fill.link_digit1[3]_reg``), when the port
-  budget counts from the mean of every register, the partitions' too. The
-  path carries two hold buffers at each level. Sign-off, which counts from
-  the top's own registers, passes. Until this is closed, the chip's scan
-  source should drive ``scan_in`` that much earlier than the func budget
-  asks (release_1_1).
+* Flat timing of the release build meets setup and hold in both modes,
+  with the port budgets counted from the mean of every register, the
+  partitions' too. Its smallest margins are +14.0 ps of setup at SS from
+  ``scan_in[19]`` into ``u_part3``'s chain and +4.0 ps of hold at FF at
+  ``s_axis_tdata[4]`` (release_1_2). Release_1_1 missed the first by
+  13.9 ps.

@@ -120,7 +120,12 @@ M5 estimate. On the top, two unbuffered clock wires of about 130 um and
 pins up to 140 ps later than the tree stage (part_correlate_06). A trial
 that buffered clock wires over 60 um at the tree stage
 (``repair_clock_nets -max_wire_length 60``) brought global route within 20
-to 35 ps of the tree stage. The flow does not do this yet.
+to 35 ps of the tree stage. The top's tree stage now does this before it
+balances the partitions' clock pins (LONG CLOCK WIRES in
+``flow/top_cts.tcl``): global route then read those pins 21 to 36 ps over
+the tree stage, and the routed top 1 to 9 ps under it (top_cts_04,
+release_1_2). Global route still reads clock wires late under the fitted
+M6 and M7 values.
 
 ================= ================================== ============== ===============
 run               scope                              kit values     fitted
@@ -130,6 +135,7 @@ part_correlate_02 partition of part_signoff_03       18.5% / 90.7%  18.0% / 49.8
 part_correlate_03 whole engine                       20.9% / 115.3% 24.8% / 57.9%
 part_correlate_04 whole engine, coupling at own node 14.3% / 49.7%  12.8% / 41.4%
 part_correlate_06 whole engine, release_1_1          14.8% / 48.0%  13.6% / 40.9%
+release_1_2       whole engine, release_1_2          14.9% / 49.4%  14.5% / 41.5%
 ================= ================================== ============== ===============
 
 The release build's own figures are in the release record.

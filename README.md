@@ -8,7 +8,7 @@ and issued on four 512-bit AXI4 write ports. Configuration, counters and an
 interrupt sit behind APB in a 100 MHz clock domain. The block is four copies of
 the hardened partition `scx_part` under the top `scx_top`, with 24 SRAM macros.
 
-![Routed scx_top of release_1_1: the four partitions and the four beat buffer macros outlined](runs/scx_top_layout.png)
+![Routed scx_top of release_1_2: the four partitions and the four beat buffer macros outlined](runs/scx_top_layout.png)
 
 The RTL is frozen at commit `840860a`. The frozen partition rectangle is
 107.136 x 92.880 um (core 102.816 x 88.560 um at 53.2% starting
@@ -16,38 +16,40 @@ utilization). The top's outline is an L in a 366.768 x 203.760 um box, with
 the notch from (238.356, 112.068) um to the north-east corner, and a die area
 of 62,958 um2.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit `cc1dc4b`, built from an empty build folder in one
-`make -k signoff SIGNOFF_FLAGS=--record` run of 3 h 50 min (release_1_1).
-Both levels end SIGNOFF PASS with `--record`: `scx_part` with 28 checks and
-`scx_top` with 29. The release runs on the same build,
-`signoff run signoff/NAME.toml --release`, end SIGNOFF PASS with 29 checks
-for `scx_part` and 30 for `scx_top`. Every figure below comes from that
-build unless another run is named. Later commits change only documents, run
-records and a test case.
+Release 1.2 is commit `1aac04c`. Its build started from a copy of release
+1.1's build folder; every stage compares the content of its inputs, so the
+partition and the top's stages up to its grid were taken as release 1.1
+built them from the same files, and `make build/scx_top/6_final.gds` then
+`make -k signoff SIGNOFF_FLAGS=--record` built the top again from its
+placement (release_1_2). Both levels end SIGNOFF PASS with `--record`:
+`scx_part` with 28 checks and `scx_top` with 29. The release runs on the
+same build, `signoff run signoff/NAME.toml --release`, end SIGNOFF PASS
+with 29 checks for `scx_part` and 30 for `scx_top`.
+Every figure below comes from that build unless another run is named.
+Later commits change only documents and run records.
 
-Against release 1.0 (commit `8efabd0`, release_1_0), the partition keeps
-13 ps of hold on its routed database, the top's tree clocks the partitions
-nearer the top's register mean, the top repairs its stream and scan inputs
-for 20 ps more hold, and every stage estimates wires with the fitted layer
-values. Flat hold now passes in both modes, where release 1.0 missed by up
-to 17.0 ps.
+Release 1.1 (commit `cc1dc4b`, release_1_1) was the last build from an
+empty build folder, in one `make -k signoff` run of 3 h 50 min. Against it,
+the top's tree stage buffers clock wires over 60 um before it balances the
+partitions' clock pins, the beat buffer macros' read clocks lead by 95 ps
+in place of 120 ps, and the stream's data inputs keep sign-off's hold
+figure in the flow (top_cts_04). The top's setup rose from +26.6 to
++65.1 ps and its hold from +5.0 to +9.7 ps, its hold buffers fell from
+2,492 to 1,836 (7.9% of its cells), and flat timing now passes setup and
+hold in both modes.
 
 The design is not signed off on everything the requirements ask:
 
-- Requirement 7 (layer RC) is missed: 13.6% at the median and 40.9% at the
+- Requirement 7 (layer RC) is missed: 14.5% at the median and 41.5% at the
   95th percentile, against 10% and 20%, after four attempts (best median
-  12.8%, part_correlate_04).
+  12.8%, part_correlate_04; best 95th percentile 40.9%, release_1_1).
 - Requirement 8 (stage margins) is met by the partition and missed by the
-  top: 162.2 ps after the tree and 91.9 ps after global route, against 40 ps
-  and 25 ps.
-- Flat timing across the levels misses setup at SS by 13.9 ps in the
-  functional mode, from `scan_in[13]` into `u_part2`'s scan input, where
-  sign-off through the partition's views passes with +26.6 ps.
+  top: 98.8 ps after the tree and 81.7 ps after global route, against 40 ps
+  and 25 ps (162.2 ps and 91.9 ps in release_1_1).
 
-These three, and the top's hold buffers at 10.4% of its cells, are listed
-in `signoff/pending`. Figures that rest on the SRAM
+These are listed in `signoff/pending`. Figures that rest on the SRAM
 macros' typical-only views (power, IR drop, slack through the macros) are
 estimates.
 
@@ -87,68 +89,71 @@ repeat its checks.
 | `tests/run_bench.sh` | the testbench alone, in Verilator |
 
 Every stage writes its database under `build/` and reruns only when the
-content of one of its inputs changes. In release_1_1 the partition took
-40 minutes to its views, and the top 2 h 24 min to GDS, of which detailed
-route took 1 h 41 min at twelve threads.
+content of one of its inputs changes. In release_1_1, from an empty build
+folder, the partition took 40 minutes to its views and the top 2 h 24 min to
+GDS. In release_1_2 the top took 2 h 30 min from its placement to GDS, of
+which detailed route took 1 h 29 min at twelve threads and the ECO 35 min.
+The top's detailed route needs about 24 GB of memory: a second top routed
+beside it ran the machine out of memory (top_cts_04).
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release_1_1 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release_1_1 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release_1_2 (partition of release_1_1) |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release_1_2 |
 | partition cells | about 22,000 (at most 44,000) | 11,964 synthesized, 14,717 placed | release_1_1 |
-| top's own cells | about 16,000 (at most 32,000) | 17,465 synthesized, 23,988 placed | release_1_1 |
+| top's own cells | about 16,000 (at most 32,000) | 17,465 synthesized, 23,345 placed | release_1_2 |
 | batch interval | at most 1,000 cycles | 865 (`FIGURE batch_cycles`) | bench `workload` |
 | partition setup / hold, func | at least 0 | +26.8 ps SS / +13.1 ps FF | release_1_1 |
-| top setup / hold, func and shift | at least 0 | setup +26.6 ps SS, hold +5.0 ps FF (shift: setup +1,091 ps, hold +5.0 ps) | release_1_1 |
-| DRC, LVS, routing | clean | no DRC marker beyond a stock block's at either level; LVS traces the metal to the pins (the kit has no device deck); 0 router markers | release_1_1 |
-| partition IR drop | 1.0% | 0.59% (estimate) | release_1_1 |
-| top IR drop | 1.5% | 1.10% (estimate) | release_1_1 |
-| outline | 9,951 um2 partition, 74,733 um2 top box | 9,950.8 and 74,732.6 um2 | release_1_1 |
+| top setup / hold, func and shift | at least 0 | setup +65.1 ps SS, hold +9.7 ps FF (shift: setup +1,088.8 ps, hold +9.7 ps) | release_1_2 |
+| DRC, LVS, routing | clean | no DRC marker beyond a stock block's at either level; LVS traces the metal to the pins (the kit has no device deck); 0 router markers | release_1_2 |
+| partition IR drop | 1.0% | 0.59% (estimate) | release_1_1, release_1_2 |
+| top IR drop | 1.5% | 1.10% (estimate) | release_1_2 |
+| outline | 9,951 um2 partition, 74,733 um2 top box | 9,950.8 and 74,732.6 um2 | release_1_2 |
 | partition clock tree, SS | port registers within 30 ps of the mean | latency 204.8 to 253.0 ps, skew 48.2 ps, port registers within 13.7 ps | release_1_1, `tests/check_layout.tcl` |
-| top clock tree, SS | port registers within 30 ps of the mean | latency 543.5 to 622.1 ps, skew 78.6 ps, port registers within 26.4 ps | release_1_1, `tests/check_layout.tcl` |
-| top hold buffers | well under a tenth of the top's cells | 2,492 of 23,988 cells (10.4%, 253.5 um2; miss), from 2,070 in release_1_0 and 5,400 in top_route_02 | release_1_1 |
-| SLVT share | at most 32% of cells | 0.4% partition, 0.1% top | release_1_1 |
-| listed cells and clock cells | none off the lists | 0 failures at both levels | release_1_1 |
-| flat timing across the levels | at least 0 | func: setup -13.9 ps at SS from `scan_in[13]` into `u_part2` (miss), hold at FF +5.0 ps top, +13.1 ps partition, +7.9 ps crossing; shift: setup +1,093 ps, hold +7.9 ps | release_1_1, `tests/flat_timing.sh` |
-| scan shift, final layouts | every chain | 20 top chains (3,452 shifts) and 4 partition chains, no mismatch | release_1_1 |
+| top clock tree, SS | port registers within 30 ps of the mean | latency 555.1 to 628.3 ps, skew 73.2 ps, port registers within 20.8 ps | release_1_2, `tests/check_layout.tcl` |
+| top hold buffers | well under a tenth of the top's cells | 1,836 of 23,345 cells (7.9%, 187.1 um2), from 2,492 in release_1_1, 2,070 in release_1_0 and 5,400 in top_route_02 | release_1_2 |
+| SLVT share | at most 32% of cells | 0.4% partition, 0.1% top | release_1_2 |
+| listed cells and clock cells | none off the lists | 0 failures at both levels | release_1_2 |
+| flat timing across the levels | at least 0 | func: setup at SS +14.0 ps (crossing, `scan_in[19]` into `u_part3`), hold at FF +4.0 ps (top, `s_axis_tdata[4]`); shift: setup +1,088.8 ps, hold +13.5 ps | release_1_2, `tests/flat_timing.sh` |
+| scan shift, final layouts | every chain | 20 top chains (3,452 shifts) and 4 partition chains, no mismatch | release_1_2 |
 | reset check | catches planted lost resets | 81 of 100 (72 before) | reset_check_01 |
 | coverage, lines / branches | 90% / 90% | top 99.6% / 98.3%, partition 100% / 98.3% | bench closure runs |
 | mutants, all / control | 26 of 30 / 14 of 20 | partition 27 / 18, top 28 / 16 | bench closure runs |
-| layer RC (requirement 7) | 10% median, 20% p95 | 13.6% / 40.9% on the whole engine (miss; best median 12.8%, part_correlate_04) | release_1_1, part_correlate_06 |
-| stage margins (requirement 8) | 40 ps after CTS, 25 ps after GR | partition 12.3 / 9.2 ps; top 162.2 / 91.9 ps (miss) | release_1_1, part_correlate_06 |
-| top power | none set | 132.3 mW, of it 126.6 mW in macros (estimate) | release_1_1 |
+| layer RC (requirement 7) | 10% median, 20% p95 | 14.5% / 41.5% on the whole engine (miss; best median 12.8%, part_correlate_04; best p95 40.9%, release_1_1) | release_1_2 |
+| stage margins (requirement 8) | 40 ps after CTS, 25 ps after GR | partition 12.3 / 9.2 ps; top 98.8 / 81.7 ps (miss) | release_1_2 |
+| top power | none set | 132.3 mW (estimate) | release_1_2 |
 
 ## Open items
 
 - Layer RC misses requirement 7. Its spread follows the per-net difference
   between global and detailed routes, and no value per layer can follow it
-  (part_correlate_04). The flow now reads the fitted values at every stage
+  (part_correlate_04). The flow reads the fitted values at every stage
   (part_correlate_06).
-- The top misses requirement 8, by more than in release_1_0. The tree stage
-  estimates the long clock wires to `u_part2` and `u_part3` (about 129 um and
-  143 um unbuffered) 43 to 49 ps short of the routed top, and global route
-  reads them up to 140 ps late, so its hold repair added 137 buffers at those
-  partitions' inputs that the routed clock does not need. A trial with those
-  wires buffered at 60 um (T7 in part_correlate_06) brought global route
-  within 20 to 35 ps of the tree stage, and is not in the flow.
-- The same wires leave `u_part2` and `u_part3` clocked 41 to 45 ps after the
-  top's register mean on the routed top. Flat timing takes its port reference
-  from the mean of all registers and so misses setup by 13.9 ps at
-  `scan_in[13]`.
-- The top's hold buffers rose to 2,492 (10.4% of its cells), over the tenth
-  that the target allows: 1,548 sit at register data inputs, most behind the
-  stream's data inputs, now with the 20 ps input hold budget (top_cts_03).
-- The top's hold at sign-off fell from +7.0 to +5.0 ps and the partition's
-  setup from +34.7 to +26.8 ps against release_1_0.
+- The top misses requirement 8. With the long clock wires buffered at the
+  tree stage, the partitions' routed clock pins come within 9 ps of the
+  tree stage's figures, and what is left is two kinds of net: the tree
+  stage reads channel 2's write-port outputs over `u_part1`
+  (`m2_axi_wdata`) up to 192 ps better than the routed top, and global
+  route reads the scan enable's paths into the `pclk` registers up to
+  89 ps worse (release_1_2).
+- The top's hold buffers (1,836, 7.9% of its cells) are led by the stream's
+  data path into the beat buffer's write registers (705): the hold check
+  there takes the port reference's early arrival against the register's
+  late one, with the derates over the whole tree and no credit for the
+  common path (top_cts_04). Clocking those registers earlier would move the
+  macros' write clocks with them; T13 of top_cts_04 saved 54 buffers that
+  way and was not taken.
+- Flat timing's smallest margins are +14.0 ps of setup at `scan_in[19]`
+  into `u_part3` and +4.0 ps of hold at `s_axis_tdata[4]` (release_1_2).
 - The top's flow SDC still carries 40 ps more hold and 20 ps more setup
   uncertainty at the partitions' clock pins, for the gap between the
-  partition's views and flat timing (top_flat_02). The gap itself was not
-  closed.
-- The top's fast Liberty view gives a maximum clock tree path (267.8 ps)
-  under its minimum (281.4 ps). The clock report's range at FF (333.8 to
-  414.9 ps) is the figure to use.
+  partition's views and flat timing (top_flat_02). With 20 ps of hold in
+  place of 40 ps, global route took 32 fewer cells and lost 11.3 ps of
+  setup (T9 of top_cts_04), so it stays.
+- Release 1.2 built the top again on release 1.1's build folder; the last
+  build of both levels from an empty build folder is release 1.1.
 
 Known weaknesses:
 
@@ -159,11 +164,10 @@ Known weaknesses:
   to confirm it.
 - Mutant survivors that change no port behaviour allowed by the specification
   are listed in the bench closure record.
-- In release_1_1 the partition scan check could not plant its swapped-links
-  fault, because its case script followed plain buffers only and the chain's
-  first link now holds a hold buffer. The case script was corrected after the
-  run and the check run again on the same layouts (release_1_1). Flat timing
-  in the shift mode was run on its own after make stopped at the func miss.
+- The beat buffer macros' read and write clocks now differ by 25 ps at SS
+  (28 ps at FF). The kit's view of the macro has no timing arc between them,
+  so no check covers a read and a write of one address in the same cycle;
+  in the RTL, which the bench runs, both clock pins take one clock.
 - The top's global route takes the partition master as a plain cell while the
   router builds its grid, because the router blocks every layer over a
   hardened block (top_groute_01). A later router that changes this behaviour
