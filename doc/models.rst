@@ -32,14 +32,15 @@ bin_counter_no_clear             fails as planned 1,746        0
 bin_counter_forward_1            fails as planned 1,034        0
 bin_counter_forward_2            fails as planned 1,995        0
 bin_counter_oldest_first         fails as planned 1,114        0
-stream_order                     pass             3,842,652    52
-stream_order_one_line            pass             3,893,956    50
-stream_order_flush_at_crossbar   fails as planned 204,801      5
-stream_order_no_close_only       fails as planned 9,454        1
-stream_order_hold_last_batch     fails as planned 986,254      38
+bin_counter_match_bin            fails as planned 2,015        0
+stream_order                     pass             3,842,652    59
+stream_order_one_line            pass             3,893,956    58
+stream_order_flush_at_crossbar   fails as planned 204,801      3
+stream_order_no_close_only       fails as planned 9,454        0
+stream_order_hold_last_batch     fails as planned 986,254      36
 ================================ ================ ============ ==========
 
-The whole target took 6 min 43 s of wall time, most of it in compiling the
+The whole target took 6 min 28 s of wall time, most of it in compiling the
 generated verifiers.
 
 Neither model found a fault in the design as the plan and the interface
@@ -59,34 +60,52 @@ cycle   action
 ======= =============================================================
 t       read address presented to the counter macro
 t+1     macro output valid, captured by the read-data register
-t+2     value chosen from the register or an update in flight,
-        returned, plus one loaded into the write register
-t+3     write presented with its field mask, lands at the end of t+3
+t+2     word chosen from the register or an update in flight, its
+        field returned, the word with that field plus one loaded into
+        the write register
+t+3     whole word written with every field enabled, lands at the end
+        of t+3
 ======= =============================================================
 
 A read at t sees every write presented before t, but not those of the three
-elements ahead of it, which are presented in t, t+1 and t+2. In t+2 the
-element therefore takes its value from the youngest update of its bin among
-the write register (distance 1) and the writes presented one and two cycles
-before (distances 2 and 3), and from the register only if none matches.
-Distance 3 is presented in the cycle of the read, which the wrapper answers
-with old data, so that update must be forwarded as well.
+elements ahead of it, which are presented in t, t+1 and t+2. The macro has no
+timing arc between a read and a write of one word on the same edge, and the
+clocks of the beat buffer and counter macros may be skewed, so a read in the
+cycle of a write to its word returns an undefined word. The model marks such
+a sample as unusable, and using it is an error.
 
-The macro holds three bins in two words of two fields, and each update writes
-one field by mask. The model cycles through the steps of one counter macro:
-the clear after reset, a count of up to six elements, the prefix scan, a
-pointer pass over the same elements in any order, and the clear before the
-next count. The macro powers up with any value in each field.
+Every update therefore writes its whole word and carries that word down the
+forwarding pipeline. In t+2 the element takes the whole word of the youngest
+update to its word address among the write register (distance 1) and the
+writes presented one and two cycles before (distances 2 and 3), and the
+register only if none matches. It then increments its own field and writes
+the word back. Distance 3 is written in the cycle of the read, so matching on
+the word address is what keeps an update of another bin of the word from
+exposing the undefined sample.
+
+An earlier version of the model took the wrapper to return old data for such
+a read, with field-masked writes and forwarding on the full bin number. A
+bench run whose macro model returns random data for a read and write of one
+word on one edge failed on that design, and the model now covers the case
+(see ``bin_counter_match_bin`` below).
+
+The macro holds three bins in two words of two fields. The model cycles
+through the steps of one counter macro: the clear after reset, a count of up
+to six elements, the prefix scan, a pointer pass over the same elements in any
+order, and the clear before the next count. The macro powers up with any value
+in each field.
 
 Checks:
 
-* Every returned value equals the count of earlier elements of its bin in the
-  step, plus the bin's base pointer in a pointer pass.
+* Every returned value comes from a defined word and equals the count of
+  earlier elements of its bin in the step, plus the bin's base pointer in a
+  pointer pass.
 * When the scan starts, every field holds its bin's count. When the pointer
   pass ends, every field holds its bin's base plus its count.
-* Cover points show that each forwarding distance, two updates of one bin in
-  flight (A-A-A), an update of the other bin of the same word, and a read of
-  the word being written are all reached.
+* Cover points show that each forwarding distance, two updates of one word
+  in flight, an update of the other bin of the same word at distance 1, an
+  update of the other bin alone at distance 3, and a read of the word being
+  written are all reached.
 
 The model leaves out the prefix scan's own reads and writes (the scan is one
 step that runs after the last count write has landed), the second counter
@@ -181,8 +200,12 @@ Bin counter:
 * The write register and the two updates presented before it are kept in a
   forwarding pipeline that shifts every cycle, gaps included, so a gap counts
   as one cycle of distance.
-* A forwarding source matches on the full bin number (word and field), never
-  on the word address alone.
+* A read and a write of one counter word on the same edge return an
+  undefined word, and the wrapper does not change this.
+* Every update writes its whole word with every field enabled, and each
+  forwarding source holds that whole word.
+* A forwarding source matches on the word address, not on the full bin
+  number, and the element takes the source's whole word.
 * When more than one source matches, the youngest wins.
 * Clear writes and scan writes never enter the forwarding pipeline. The
   first read of a step comes in the cycle after the last write of the step
@@ -235,11 +258,18 @@ bench case that it calls for are given below.
 
 ``bin_counter_forward_2`` (distances 1 and 2)
    Bin 0 gets an element, two gaps and a second element. The first update is
-   presented in the cycle of the second read, the wrapper returns old data,
-   and the second element is returned 0 instead of 1. Bench case: A, gap,
-   gap, A and A, B, C, A, also with B in the same counter word as A. The
-   bench's macro model must return old data on a read of the word being
-   written, or it hides this fault.
+   written in the cycle of the second read, and the second element takes the
+   undefined word that this read returns. Bench case: A, gap, gap, A and A, B,
+   C, A, also with B in the same counter word as A. The bench's macro model
+   must return random data on a read of the word being written, or it hides
+   this fault.
+
+``bin_counter_match_bin`` (forwarding matches the full bin number)
+   After the clear, bin 0 gets an element, two gaps, and then an element of
+   bin 1, which shares its word. The update of bin 0 is written in the cycle
+   of the bin 1 read, no source matches bin 1, and the element takes the
+   undefined word. Bench case: A, gap, gap, B with A and B in one counter
+   word, with the same random-data macro model.
 
 ``bin_counter_oldest_first`` (oldest source wins)
    Bin 0 gets three elements in consecutive cycles. The third sees two

@@ -20,11 +20,47 @@ module fakeregfile_64x64 (
     end
   end
 
+`ifdef MACRO_COLLIDE_UNKNOWN
+  // COLLISION DATA
+  // The kit's view has no arc between a read and a write of one word on the same edge, so this
+  // mode returns unknown data then. Verilator has no X and gets a free-running xorshift word, kept
+  // apart from $urandom so that a seed gives the bench the same stimulus as in the default mode.
+  // The read port compares wen_in at its own edge, which holds while rclk and wclk are one clock.
+  logic [63:0] collide_data;
+
+`ifdef VERILATOR
+  logic [63:0] collide_state = 64'h9e37_79b9_7f4a_7c15;
+  logic [63:0] collide_mix1;
+  logic [63:0] collide_mix2;
+
+  assign collide_mix1 = collide_state ^ (collide_state << 13);
+  assign collide_mix2 = collide_mix1 ^ (collide_mix1 >> 7);
+
+  always_ff @(posedge rclk) begin
+    collide_state <= collide_mix2 ^ (collide_mix2 << 17);
+  end
+
+  assign collide_data = collide_state;
+`else
+  assign collide_data = 'x;
+`endif
+
+`endif
+
   // READ PORT
   // A read of the word written on the same edge returns the old data.
   always_ff @(posedge rclk) begin
     if (ren_in) begin
+`ifdef MACRO_COLLIDE_UNKNOWN
+      if (wen_in && waddr_in == raddr_in) begin
+        rdata_out <= collide_data;
+      end
+      else begin
+        rdata_out <= memory[raddr_in];
+      end
+`else
       rdata_out <= memory[raddr_in];
+`endif
     end
   end
 

@@ -1,16 +1,17 @@
 # CI
 # Sign-off's function checks at both levels, the partition flow through global
 # placement with its floorplan check, early constraint checks on both levels,
-# the four-state reset check and the partition's scan shift.
-# Eight steps in all: two function runs, the flow check, the floorplan check,
-# two early runs, the reset check and the scan shift.
+# the four-state reset check, the partition's scan shift and the macro
+# collision bench. Nine steps in all: two function runs, the flow check, the
+# floorplan check, two early runs, the reset check, the scan shift and the
+# collision bench.
 
 SIGNOFF_JOBS ?= 8
 
 .PHONY: ci ci-function ci-early ci-checks
 
-ci: ci-function ci-flow ci-floorplan ci-early ci-checks
-	@echo "ci: 8 passed, 0 failed"
+ci: ci-function ci-flow ci-floorplan ci-early ci-checks bench-collide
+	@echo "ci: 9 passed, 0 failed"
 
 ci-function:
 	signoff run signoff/scx_part.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/scx_part.function

@@ -18,6 +18,7 @@ MODEL_RUNS := \
   bin_counter_forward_1 \
   bin_counter_forward_2 \
   bin_counter_oldest_first \
+  bin_counter_match_bin \
   stream_order \
   stream_order_one_line \
   stream_order_flush_at_crossbar \
@@ -42,6 +43,10 @@ bin_counter_forward_2.expect := returned value
 bin_counter_oldest_first.source := bin_counter
 bin_counter_oldest_first.edit := s/^  YOUNGEST_FIRST: true;/  YOUNGEST_FIRST: false;/
 bin_counter_oldest_first.expect := returned value
+
+bin_counter_match_bin.source := bin_counter
+bin_counter_match_bin.edit := s/^  MATCH_WORD: true;/  MATCH_WORD: false;/
+bin_counter_match_bin.expect := returned value
 
 stream_order.source := stream_order
 stream_order.expect := pass

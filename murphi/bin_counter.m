@@ -7,6 +7,7 @@ const
   BATCH: 6;                     -- elements a batch
   FORWARD_DEPTH: 3;             -- oldest update distance that is forwarded
   YOUNGEST_FIRST: true;
+  MATCH_WORD: true;
   CLEAR_AFTER_RESET: true;
 
 type
@@ -17,6 +18,11 @@ type
   Elements: 0..BATCH;
   Step: enum { CLEARING, COUNTING, POINTING };
   Data: array [Field] of Count;
+
+  Sample: record
+    defined: boolean;           -- false after a read that met a write of its word
+    data: Data;
+  end;
 
   Element: record
     valid: boolean;
@@ -29,15 +35,15 @@ type
     clearing: boolean;
     address: Address;
     bin: Bin;
-    value: Count;
+    data: Data;                 -- whole word, written with every field enabled
   end;
 
 -- MACRO AND PIPELINE
 
 var
   memory: array [Address] of Data;
-  read_port: Data;              -- macro output, one cycle after the read
-  read_data: Data;              -- register after the macro
+  read_port: Sample;            -- macro output, one cycle after the read
+  read_data: Sample;            -- register after the macro
   lookup: Element;              -- read in the macro
   modify: Element;              -- value chosen, increment formed
   write: Update;                -- write register, lands at the end of its cycle
@@ -78,33 +84,51 @@ begin
   return sum;
 end;
 
+function same_word(source: Update; bin: Bin): boolean;
+begin
+  return source.valid & !source.clearing & source.address = word_of(bin);
+end;
+
 function matches(source: Update; bin: Bin): boolean;
 begin
-  return source.valid & !source.clearing & source.bin = bin;
+  if MATCH_WORD then
+    return same_word(source, bin);
+  else
+    return source.valid & !source.clearing & source.bin = bin;
+  end;
+end;
+
+function taken(source: Update): Sample;
+var
+  word: Sample;
+begin
+  word.defined := true;
+  word.data := source.data;
+  return word;
 end;
 
 -- FORWARDING
 
 -- The write register holds the update of distance 1, and landed[2] and
--- landed[3] the two before it. Distance 3 lands in the cycle of the read,
--- which the macro wrapper answers with old data, so it is forwarded too.
-function forward(bin: Bin; stored: Count): Count;
+-- landed[3] the two before it. Distance 3 is written on the edge of the read,
+-- which returns an undefined word, so it is forwarded too.
+function forward(bin: Bin; stored: Sample): Sample;
 begin
   if YOUNGEST_FIRST then
     if matches(write, bin) then
-      return write.value;
+      return taken(write);
     elsif FORWARD_DEPTH >= 2 & matches(landed[2], bin) then
-      return landed[2].value;
+      return taken(landed[2]);
     elsif FORWARD_DEPTH >= 3 & matches(landed[3], bin) then
-      return landed[3].value;
+      return taken(landed[3]);
     end;
   else
     if FORWARD_DEPTH >= 3 & matches(landed[3], bin) then
-      return landed[3].value;
+      return taken(landed[3]);
     elsif FORWARD_DEPTH >= 2 & matches(landed[2], bin) then
-      return landed[2].value;
+      return taken(landed[2]);
     elsif matches(write, bin) then
-      return write.value;
+      return taken(write);
     end;
   end;
   return stored;
@@ -120,28 +144,33 @@ end;
 procedure clock(incoming: Element);
 var
   result: Update;
-  sample: Data;
-  value: Count;
+  sample: Sample;
+  word: Sample;
+  field: Field;
 begin
   undefine result;
   result.valid := false;
   if modify.valid then
-    cover "distance 1 in flight" matches(write, modify.bin);
-    cover "distance 2 in flight" matches(landed[2], modify.bin);
-    cover "distance 3 in flight" matches(landed[3], modify.bin);
-    cover "two updates of one bin in flight"
-      matches(write, modify.bin) & matches(landed[2], modify.bin);
+    cover "distance 1 in flight" same_word(write, modify.bin);
+    cover "distance 2 in flight" same_word(landed[2], modify.bin);
+    cover "distance 3 in flight" same_word(landed[3], modify.bin);
+    cover "two updates of one word in flight"
+      same_word(write, modify.bin) & same_word(landed[2], modify.bin);
     cover "other bin of the word in flight"
-      write.valid & !write.clearing & write.bin != modify.bin &
-      write.address = word_of(modify.bin);
+      same_word(write, modify.bin) & write.bin != modify.bin;
+    cover "other bin of the word at distance 3 only"
+      same_word(landed[3], modify.bin) & landed[3].bin != modify.bin &
+      !same_word(write, modify.bin) & !same_word(landed[2], modify.bin);
     cover "pointer returned" step = POINTING;
-    value := forward(modify.bin, read_data[field_of(modify.bin)]);
-    assert value = modify.expected "returned value";
+    field := field_of(modify.bin);
+    word := forward(modify.bin, read_data);
+    assert word.defined & word.data[field] = modify.expected "returned value";
     result.valid := true;
     result.clearing := false;
     result.bin := modify.bin;
     result.address := word_of(modify.bin);
-    result.value := value + 1;
+    result.data := word.data;
+    result.data[field] := word.data[field] + 1;
   end;
 
   if step = CLEARING then
@@ -150,28 +179,31 @@ begin
       result.valid := true;
       result.clearing := true;
       result.address := clear_next;
+      for other: Field do
+        result.data[other] := 0;
+      end;
       clear_next := clear_next + 1;
     elsif write.valid & write.clearing then
       step := COUNTING;
     end;
   end;
 
-  -- read before write, so a read of the address being written sees old data
+  -- The macro has no timing arc between a read and a write of one word on
+  -- one edge, so such a read returns an undefined word. Its fields are left
+  -- undefined to keep the state count down.
   undefine sample;
   if incoming.valid then
-    cover "read meets the write of its word"
-      write.valid & !write.clearing & write.address = word_of(incoming.bin);
-    sample := memory[word_of(incoming.bin)];
+    if write.valid & write.address = word_of(incoming.bin) then
+      cover "read meets the write of its word" true;
+      sample.defined := false;
+    else
+      sample.defined := true;
+      sample.data := memory[word_of(incoming.bin)];
+    end;
   end;
 
   if write.valid then
-    if write.clearing then
-      for field: Field do
-        memory[write.address][field] := 0;
-      end;
-    else
-      memory[write.address][field_of(write.bin)] := write.value;
-    end;
+    memory[write.address] := write.data;
   end;
 
   landed[3] := landed[2];

@@ -17,8 +17,8 @@ module bin_counter (
   output logic        busy
 );
 
-  // Bins hold at most 256, so only the low 9 bits of each 16-bit field are used. A returned value is
-  // taken before its increment, so it never exceeds 255.
+  // Bins hold at most 256, so only the low 9 bits of each 16-bit field are used and kept. A returned
+  // value is taken before its increment, so it never exceeds 255.
 
   // READ
   logic       read_valid;
@@ -45,46 +45,57 @@ module bin_counter (
     data_bin <= read_bin;
   end
 
-  // FIELD SELECT
-  logic [8:0] stored_value;
-
-  always_comb begin
-    case (data_bin[1:0])
-      2'd0: stored_value = read_data[8:0];
-      2'd1: stored_value = read_data[24:16];
-      2'd2: stored_value = read_data[40:32];
-      default: stored_value = read_data[56:48];
-    endcase
-  end
-
   // FORWARDING
   // The memory read happens two cycles before the value is used, so the updates one, two and three
-  // elements ahead have not landed when it is sampled (the third lands on the sampling edge, and the
-  // memory returns old data then). Each is forwarded, youngest first.
-  logic       update_valid;
-  logic [7:0] update_bin;
-  logic [8:0] update_value;
-  logic [7:0] update_old;
-  logic       landed_valid;
-  logic [7:0] landed_bin;
-  logic [8:0] landed_value;
-  logic       older_valid;
-  logic [7:0] older_bin;
-  logic [8:0] older_value;
-  logic [8:0] current_value;
+  // elements ahead have not landed when it is sampled (the third is written on the sampling edge, and
+  // the memory's answer to a read and a write of one word on one edge is undefined). Every update
+  // writes its whole word, so the youngest update in flight to the element's word is taken in place of
+  // the memory's word, whichever field it changed.
+  localparam int FIELDS = 4;
+
+  logic [FIELDS*9-1:0] stored_word;
+  logic                update_valid;
+  logic [5:0]          update_address;
+  logic [FIELDS*9-1:0] update_word;
+  logic [7:0]          update_old;
+  logic                landed_valid;
+  logic [5:0]          landed_address;
+  logic [FIELDS*9-1:0] landed_word;
+  logic                older_valid;
+  logic [5:0]          older_address;
+  logic [FIELDS*9-1:0] older_word;
+  logic [FIELDS*9-1:0] current_word;
 
   always_comb begin
-    if (update_valid && update_bin == data_bin) begin
-      current_value = update_value;
+    for (int field = 0; field < FIELDS; field++) begin
+      stored_word[field*9 +: 9] = read_data[field*16 +: 9];
     end
-    else if (landed_valid && landed_bin == data_bin) begin
-      current_value = landed_value;
+  end
+
+  always_comb begin
+    if (update_valid && update_address == data_bin[7:2]) begin
+      current_word = update_word;
     end
-    else if (older_valid && older_bin == data_bin) begin
-      current_value = older_value;
+    else if (landed_valid && landed_address == data_bin[7:2]) begin
+      current_word = landed_word;
+    end
+    else if (older_valid && older_address == data_bin[7:2]) begin
+      current_word = older_word;
     end
     else begin
-      current_value = stored_value;
+      current_word = stored_word;
+    end
+  end
+
+  // INCREMENT
+  logic [7:0]          current_value;
+  logic [FIELDS*9-1:0] next_word;
+
+  assign current_value = current_word[data_bin[1:0]*9 +: 8];
+
+  always_comb begin
+    for (int field = 0; field < FIELDS; field++) begin
+      next_word[field*9 +: 9] = data_bin[1:0] == 2'(field) ? current_word[field*9 +: 9] + 9'd1 : current_word[field*9 +: 9];
     end
   end
 
@@ -103,20 +114,24 @@ module bin_counter (
   end
 
   always_ff @(posedge clk) begin
-    update_bin <= data_bin;
-    update_value <= current_value + 9'd1;
-    update_old <= current_value[7:0];
-    landed_bin <= update_bin;
-    landed_value <= update_value;
-    older_bin <= landed_bin;
-    older_value <= landed_value;
+    update_address <= data_bin[7:2];
+    update_word <= next_word;
+    update_old <= current_value;
+    landed_address <= update_address;
+    landed_word <= update_word;
+    older_address <= landed_address;
+    older_word <= landed_word;
   end
 
   // WRITE
   assign write_enable = update_valid;
-  assign write_address = update_bin[7:2];
-  assign write_data = {4{7'd0, update_value}};
-  assign write_mask = {{16{update_bin[1:0] == 2'd3}}, {16{update_bin[1:0] == 2'd2}}, {16{update_bin[1:0] == 2'd1}}, {16{update_bin[1:0] == 2'd0}}};
+  assign write_address = update_address;
+  always_comb begin
+    for (int field = 0; field < FIELDS; field++) begin
+      write_data[field*16 +: 16] = {7'd0, update_word[field*9 +: 9]};
+    end
+  end
+  assign write_mask = '1;
   assign old_value = update_old;
   assign busy = request_valid | read_valid | data_valid | update_valid;
 

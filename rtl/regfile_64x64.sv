@@ -13,7 +13,7 @@ module regfile_64x64 (
 );
 
   // MACRO
-  // A read of the word written in the same cycle returns the old data, so callers forward their own updates.
+  // A read and a write of one word on one edge return an undefined word, so callers forward their own updates.
   logic [63:0] macro_data;
 
   fakeregfile_64x64 u_macro (

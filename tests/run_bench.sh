@@ -304,10 +304,20 @@ EOF
   exit
 fi
 
+# With --row-check, a bench check stops the run when a beat buffer macro reads and writes one row
+# on the same edge. With --collide, the 1R1W macro models also return unknown data on a read of
+# the word written on the same edge.
+defines=""
+checks=""
+case "${1:-}" in
+  --row-check) shift; checks="tb/macro_collide_check.sv" ;;
+  --collide) shift; checks="tb/macro_collide_check.sv"; defines="+define+MACRO_COLLIDE_UNKNOWN" ;;
+esac
+
 start=$(date +%s.%N)
-verilator --binary --timing -Wno-fatal -j 3 --timescale 1ns/1ps \
+verilator --binary --timing -Wno-fatal -j 3 --timescale 1ns/1ps $defines \
   --top-module scx_tb -Itb -Mdir "$build/obj" -o scx_tb \
-  $packages $sources $macros "$build/icg_model.sv" model/scx_model.sv tb/scx_tb.sv \
+  $packages $sources $macros "$build/icg_model.sv" model/scx_model.sv tb/scx_tb.sv $checks \
   > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; echo "bench build failed"; exit 1; }
 printf 'build %.1f s\n' "$(echo "$(date +%s.%N) - $start" | bc)"
 
