@@ -5,17 +5,21 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
 # CORE SIZE
-# The core holds the scan netlist and the macros at the planned utilization.
-# Its sides are kept on a 0.432 um by 2.16 um grid, which both the sites and
-# rows and the M4 and M5 tracks divide.
+# The core holds the scan netlist and the macros at the planned utilization,
+# unless its size is frozen. Its sides are kept on a 0.432 um by 2.16 um grid,
+# which both the sites and rows and the M4 and M5 tracks divide.
 set area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
 }
-set core_area [expr {$area / $core_utilization}]
-set core_width [expr {0.432 * round(sqrt($core_area * $core_aspect) / 0.432)}]
-set core_height [expr {2.16 * round($core_area / $core_width / 2.16)}]
+if {[info exists core_size]} {
+    lassign $core_size core_width core_height
+} else {
+    set core_area [expr {$area / $core_utilization}]
+    set core_width [expr {0.432 * round(sqrt($core_area * $core_aspect) / 0.432)}]
+    set core_height [expr {2.16 * round($core_area / $core_width / 2.16)}]
+}
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]
 initialize_floorplan -site $site \

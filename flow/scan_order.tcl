@@ -95,10 +95,12 @@ dict for {domain domain_chains} $scan_domains {
     set root [[$block findBTerm $domain] getNet]
     set cursor [port_location scan_in\[[lindex $domain_chains 0]\]]
     set ordered [tree_order $root cursor]
-    set per_chain [expr {int(ceil([llength $ordered] / double([llength $domain_chains])))}]
+    # Chain lengths differ by one flop at most.
+    set flop_count [llength $ordered]
+    set chain_count [llength $domain_chains]
     set segments {}
-    for {set index 0} {$index < [llength $domain_chains]} {incr index} {
-        lappend segments [lrange $ordered [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]
+    for {set index 0} {$index < $chain_count} {incr index} {
+        lappend segments [lrange $ordered [expr {$index * $flop_count / $chain_count}] [expr {($index + 1) * $flop_count / $chain_count - 1}]]
     }
 
     set best ""

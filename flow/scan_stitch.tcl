@@ -39,11 +39,11 @@ proc centre {inst} {
 set placed {}
 foreach inst $domain_flops { lappend placed [list $inst {*}[centre $inst]] }
 set placed [lsort -integer -index 1 $placed]
-set per_chain [expr {int(ceil([llength $placed] / double($scan_chains)))}]
+set flop_count [llength $placed]
 set band [expr {round(5.4 * $micron)}]
 set fd [open $out/reports/scan_chains.txt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set strip [lrange $placed [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+    set strip [lrange $placed [expr {$chain * $flop_count / $scan_chains}] [expr {($chain + 1) * $flop_count / $scan_chains - 1}]]
     set keyed {}
     foreach entry $strip {
         lassign $entry inst x y

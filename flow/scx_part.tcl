@@ -4,6 +4,10 @@ set counter_macro fakeregfile_64x64
 set clock_period 1250
 
 # FLOORPLAN
+# The core was sized from the scan netlist at 53% utilization and an aspect
+# of 1.16, and is frozen at that size since RTL freeze, so that the top's
+# floorplan holds whatever the netlist gains.
+set core_size {102.816 88.560}
 set core_utilization 0.53
 set core_aspect 1.16
 set die_margin 2.16

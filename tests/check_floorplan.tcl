@@ -7,6 +7,8 @@ proc fail {message} { lappend ::failures $message }
 # TARGETS
 set target(utilization) 0.53
 set target(utilization_tolerance) 0.01
+set target(core) {102.816 88.560}
+set target(utilization_after_freeze) 0.55
 set target(aspect) 1.16
 set target(aspect_tolerance) 0.05
 set target(top_layer) M6
@@ -30,7 +32,9 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 
 # SIZE
-# The core holds the scan netlist and its macros at the starting utilization.
+# The core is frozen at the size where the scan netlist and its macros filled
+# 53% of it at RTL freeze. An RTL change after freeze may fill up to 55%, two
+# points that the placement density of 60% still covers.
 set scan_db [odb::dbDatabase_create]
 odb::read_db $scan_db $::env(SCAN_DB)
 set scan_area 0.0
@@ -41,7 +45,10 @@ foreach inst [[[$scan_db getChip] getBlock] getInsts] {
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set utilization [expr {$scan_area / $core_width / $core_height}]
-if {abs($utilization - $target(utilization)) > $target(utilization_tolerance)} {
+if {abs($core_width - [lindex $target(core) 0]) > 1e-3 || abs($core_height - [lindex $target(core) 1]) > 1e-3} {
+    fail "size: core [format %.3f $core_width] x [format %.3f $core_height] um, frozen at [join $target(core) { x }] um"
+}
+if {$utilization < $target(utilization) - $target(utilization_tolerance) || $utilization > $target(utilization_after_freeze)} {
     fail "size: the scan netlist fills [format %.1f [expr {100 * $utilization}]]% of the core"
 }
 if {abs($core_width / $core_height - $target(aspect)) > $target(aspect_tolerance)} {
