@@ -8,6 +8,15 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core -max 0 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 
+# The tester moves the scan enable with both clocks stopped or at the shift
+# period, so each domain catches it within a cycle of its own clock. The APB
+# registers get their budget against pclk, and the enable's clk launch into
+# them is cut, since the func and shift modes of sign-off never time it.
+set_input_delay {*}$apb -max 0 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+
 # FANOUT
 # Repair builds a tree for every net above this fanout. Without it, slew
 # repair strings the scan enable's buffers along one long wire.
