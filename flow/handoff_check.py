@@ -1,4 +1,6 @@
 import json
+import os
+import re
 import sys
 from pathlib import Path
 
@@ -43,6 +45,30 @@ for name, entry in entries.items():
         errors.append(f"{name} has no corner")
     if entry.get("kind") == "sdc" and not entry.get("mode"):
         errors.append(f"{name} has no mode")
+
+# SOURCED FILES
+# A delivered SDC may source only a file beside it in the package, by its own
+# folder. The sign-off procedures are not delivered, so a call to one fails.
+package = os.path.abspath(manifest_path.parent)
+local = re.compile(r"\[file join \[file dirname \[info script\]\] (\S+)\]$")
+for name, entry in entries.items():
+    path = manifest_path.parent / name
+    if entry.get("kind") != "sdc" or not path.is_file():
+        continue
+    for number, line in enumerate(path.read_text(errors="replace").splitlines(), 1):
+        line = line.split("#", 1)[0].strip()
+        if re.search(r"\b(at_mean_arrival|mean_clock_arrival)\b", line):
+            errors.append(f"{name}:{number} calls a sign-off procedure")
+        words = re.match(r"(source|read_sdc|include)\s+(.+)$", line)
+        if not words:
+            continue
+        target = words.group(2).strip()
+        beside = local.match(target)
+        sourced = os.path.abspath(os.path.join(path.parent, beside.group(1)) if beside else target)
+        if not beside or os.path.commonpath([package, sourced]) != package:
+            errors.append(f"{name}:{number} sources {target}, which is outside the package")
+        elif not os.path.isfile(sourced):
+            errors.append(f"{name}:{number} sources {beside.group(1)}, which is missing")
 
 if errors:
     for error in errors:
