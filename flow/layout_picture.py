@@ -38,7 +38,9 @@ sizes = {}
 for path in globals().get("macro_lef", "").split():
     with open(path) as lef:
         text = lef.read()
-    for name, size_x, size_y in re.findall(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S):
+    # A property definition also starts with MACRO, so a macro is the word
+    # alone on its line.
+    for name, size_x, size_y in re.findall(r"^MACRO\s+(\S+)\s*$.*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S | re.M):
         sizes[name] = pya.DBox(0, 0, float(size_x), float(size_y))
 
 boxes = []

@@ -228,7 +228,10 @@ $(PART_DIR)/6_final.odb: $(PART_DIR)/stamps/final
 $(PART_DIR)/6_final.spef $(PART_DIR)/6_final.gds $(PART_DIR)/6_final.v: $(PART_DIR)/6_final.odb
 
 # LAYOUT PICTURE
-# The picture in runs/ is drawn from the final GDS by flow/layout_picture.py.
+# The picture in runs/ is drawn from the final GDS by flow/layout_picture.py,
+# with the bin SRAMs and the counter register files outlined and named.
+PART_PICTURE_MACROS := fakeram_256x64 fakeregfile_64x64
 part-picture: $(PART_DIR)/6_final.gds
 	klayout -zz -rd gds=$(PART_DIR)/6_final.gds -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
-		-rd png=runs/$(PART)_layout.png -r flow/layout_picture.py
+		-rd outline="$(PART_PICTURE_MACROS)" -rd macro_lef="$(foreach macro,$(PART_PICTURE_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)" \
+		-rd width=800 -rd png=runs/$(PART)_layout.png -r flow/layout_picture.py
