@@ -71,24 +71,28 @@ Counter bypass
 
 A bin update reads the counter macro, registers the read data, adds one and
 registers the write before it lands. Up to three updates are in flight between
-a read and the landed write of an earlier one. Each new element therefore
-takes its value from the youngest in-flight update of the same bin (distance
-1, 2 or 3), and only otherwise from the macro. The macro wrapper returns the
-old word when a read meets a write to the same address. Without the full
-bypass, the pattern A-B-A reads a stale count, two elements share one slot,
-and a stale element from the previous batch reaches memory.
+a read and the landed write of an earlier one. Every update writes its whole
+word, and each new element takes its word from the youngest in-flight update
+to the same word (distance 1, 2 or 3), and only otherwise from the macro. A
+read that meets a write to the same word on one edge returns an undefined
+word, since the macro's view has no arc between the two ports, and the
+distance 3 update always replaces it. Without the full bypass, the pattern
+A-B-A reads a stale count, two elements share one slot, and a stale element
+from the previous batch reaches memory. With a bypass by bin and masked
+writes, a read of one bin that meets the write of another bin in its word
+takes the undefined word (the macro collision bench, after RTL freeze).
 
 The pipeline timing, as the bin-counter model checks it:
 
 * cycle t: the macro read of the element's word;
 * end of t+1: the read data is registered;
-* t+2: the field is selected, the youngest matching in-flight update
-  replaces it, and one is added;
+* t+2: the youngest in-flight update to the word replaces the read data,
+  and one is added to the element's field;
 * t+3: the write is presented, and it lands at the end of t+3.
 
 The forwarding sources shift every cycle, so a gap between two elements
-counts as one cycle of distance. A source matches on the whole bin (word and
-field). Clear and scan writes never enter the forwarding path, and a step's
+counts as one cycle of distance. A source matches on the word address. Clear
+and scan writes never enter the forwarding path, and a step's
 first read comes after the previous step's last write has landed.
 
 Protocol models
@@ -100,8 +104,9 @@ per-channel order, later-wins data and freedom from deadlock, and shows
 counterexamples when the flush is taken by the crossbar, when close-only
 entries are left out, and when open lines wait for the next batch. The
 cycle model of the bin counter checks every returned count exactly, and fails
-when any forwarding distance is dropped, when the oldest match wins, or when
-the clear after reset is skipped. The models note covers their sizes and
+when any forwarding distance is dropped, when the oldest match wins, when a
+source matches on the bin rather than the word, or when the clear after reset
+is skipped. The models note covers their sizes and
 what they leave out.
 
 Batch schedule
@@ -206,22 +211,37 @@ from rows, placement, routing on every layer, pins and the power grid.
 Partition rectangle
 ~~~~~~~~~~~~~~~~~~~
 
-The partition is sized from its cells and macros at 53% starting utilization.
-With the plan's estimate of 22,000 cells:
+The partition is sized from its scan-inserted cells and macros at 53%
+starting utilization, with the core 1.16 times as wide as it is high and a
+2.16 um margin on every side. The first plan took an estimate of 22,000 cells
+at about 0.145 um2 (3,200 um2), which gave about 113 x 97 um. The rectangle
+was sized instead from the first synthesis and frozen at RTL freeze. The
+partition of release_1_2, built in release_1_1, has the same scan netlist:
 
 =========================== ============== ==================================
 item                        area (um2)     basis
 =========================== ============== ==================================
 3 x fakeram_256x64          2,107          16.72 x 42.0 um each
 2 x fakeregfile_64x64       468            8.36 x 28.0 um each
-standard cells (estimate)   3,200          22,000 cells at about 0.145 um2
-total                       5,775
-core at 53%                 10,900         total / 0.53
+standard cells after scan   2,272          11,960 cells, 4,287 scan flops
+total                       4,847          ``reports/floorplan.txt``
+core at 53%                 9,105          102.816 x 88.560 um (53.2%)
 =========================== ============== ==================================
 
-That gives a partition of about 113 x 97 um. The figure is replaced by the
-synthesized and scan-inserted area at the first synthesis, and fixed at RTL
-freeze.
+With the margins this is the frozen rectangle of 107.136 x 92.880 um. A cell
+averages 0.19 um2 rather than the 0.145 um2 assumed, because flops make up
+36% of the synthesized cells. Placement, timing repair and hold fixing add
+about 2,750 cells, so the finished partition fills more of the same core
+(release_1_2, ``reports/floorplan.txt`` and ``reports/final.txt``):
+
+================= ======== ================= ==================
+stage             cells    cell area (um2)   core utilization
+================= ======== ================= ==================
+after scan        11,960   2,272             53.2%
+final             14,717   2,685             58.2%
+================= ======== ================= ==================
+
+Core utilization counts the macros and the tap cells.
 
 Outline
 ~~~~~~~
@@ -284,9 +304,94 @@ Budgets
 Cells
 ~~~~~
 
-The plan's estimates are about 22,000 cells a partition and 16,000 of the
-top's own. The merge unit's open-line buffers move size most (about 600 flops
-a line). ``OPEN_LINES`` is planned at 3 and accepted at 2 or 3.
+The first plan estimated about 22,000 cells a partition and 16,000 of the
+top's own, 104,000 for the engine. The engine as built is smaller, although
+the top's own logic is larger. Nothing was added or removed to approach the
+estimate. The figures are from release_1_2,
+whose partition was built in release_1_1:
+
+=============================== ============= ========= =========
+level                           synthesized   placed    estimate
+=============================== ============= ========= =========
+``scx_part``                    11,964        14,717    22,000
+``scx_top``, own cells          17,465        23,345    16,000
+engine, 4 partitions and top    65,321        82,213    104,000
+=============================== ============= ========= =========
+
+The engine therefore has about 82,000 placed cells against the 104,000
+planned. Placed counts include the hold buffers (1,927 in a partition and
+1,836 at the top) and the buffers of timing and design repair. The sign-off
+ceilings stay at 44,000 and 32,000 cells, twice the first estimates.
+
+Flops by unit are counted in the final netlists of release_1_2 and assigned
+to the unit that drives them. Flat synthesis keeps unit names only on
+registers, and a register that drives a unit's output port takes the name of
+the net it drives. For example, the ingress data registers are named
+``u_buffer.g_lane[i].u_regfile.write_data``. Cells by unit come from a second
+synthesis of the same RTL with the hierarchy kept (the steps of
+``flow/synth.tcl`` without ``-flatten``, elaborated with ``read_slang
+--keep-hierarchy``), whose ``stat`` reports each unit with its clock gates.
+That run is an estimate by unit. Without optimization across unit boundaries
+it gives 13,188 partition cells, 1,224 (10.2%) more than the flat flow, and
+18,361 top cells, 896 (5.1%) more. The share is of the level's cells in that
+run.
+
+======================== ======= ======== =======
+partition unit           flops   cells    share
+======================== ======= ======== =======
+``merge``                1,972   4,797    36.4%
+``axi_write``            1,132   3,054    23.2%
+``scatter``              298     1,275    9.7%
+``batch_fill``           257     910      6.9%
+``bin_counter`` (2)      167     796      6.0%
+``prefix_scan``          127     779      5.9%
+``sram_256x64`` (3)      195     405      3.1%
+``part_ctrl``            63      324      2.5%
+``regfile_64x64`` (2)    74      268      2.0%
+``scx_part`` itself      2       580      4.4%
+total                    4,287   13,188   100%
+======================== ======= ======== =======
+
+The flops of ``axi_write`` include its 556 write-port registers
+(``m_axi_wdata``, ``m_axi_awaddr`` and ``m_axi_wstrb``). The cells of
+``scx_part`` itself are the port selects of the five macros.
+
+======================== ======= ======== =======
+top unit                 flops   cells    share
+======================== ======= ======== =======
+``dispatch_xbar``        2,556   10,014   54.5%
+``beat_buffer``          927     2,991    16.3%
+``part_link`` (4)        808     2,182    11.9%
+``csr``                  465     2,118    11.5%
+``stream_ingress``       305     743      4.0%
+``apb_bridge``           63      235      1.3%
+``reset_sync`` (2)       6       12       0.1%
+``scx_top`` itself       18      66       0.4%
+total                    5,148   18,361   100%
+======================== ======= ======== =======
+
+The first estimate gave no figure by unit except the merge's line buffers, so
+the build shows only roughly where it was too high. The line buffers came out
+as planned. Each open line holds 557 flops (a 28-bit line address, 512 data
+bits, 16 word flags and the open flag), and ``merge`` and ``axi_write``
+together hold 72% of the partition's flops. The units that carry one 64-bit
+element a cycle are small, because every batch and every count stays in the
+macros. The partition has about 1.8 other cells for every flop, and comes
+to half the estimate.
+
+The top's own logic went the other way, 9% over its estimate at synthesis and
+46% over once placed. Most of it is the crossbar. Its four channel queues
+hold 8 entries of 67 bits each (2,144 flops), and every entry is written from
+any of the four lanes and read through an 8-way select.
+
+``OPEN_LINES`` stays at 3, the top of its accepted range of 2 or 3.
+
+The current RTL differs from release_1_2 in ``bin_counter``, which now writes
+whole counter words. Flat synthesis of it with ``flow/synth.tcl`` gives 12,597
+partition cells and 4,437 flops, 633 cells and 150 flops more than
+release_1_2, and the hierarchical run gives 738 cells for each bin counter
+instead of 398. It has not been placed, and the tables above stay those of
+release_1_2.
 
 Partition ports
 ~~~~~~~~~~~~~~~
