@@ -182,7 +182,7 @@ top-views: $(TOP_VIEWS)
 
 $(TOP_DIR)/stamps/views: FORCE | $(TOP_DIR)/6_final.odb
 	$(call stamp,flow/top_views.tcl constraints/$(TOP)_func.sdc constraints/$(TOP)_crossings.sdc $(TOP_PART_VIEWS) \
-		$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef)
+		$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.v $(PART_DIR)/6_final.v $(PART_DIR)/6_final.spef)
 
 $(TOP_DIR)/views/$(TOP).lef: $(TOP_DIR)/stamps/views
 	$(call top_stage,views_lef,VIEW=lef $(OPENROAD) flow/top_views.tcl)

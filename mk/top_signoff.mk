@@ -9,7 +9,7 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-part signoff-top check-flat check-layout check-scan-final
 
-signoff: signoff-part signoff-top top-views check-flat check-layout check-scan-final check-reset check-scan correlate correlate-faults handoff
+signoff: signoff-part signoff-top top-views check-views check-flat check-layout check-scan-final check-reset check-scan correlate correlate-faults handoff
 
 signoff-part: $(PART_DIR)/6_final.gds $(PART_VIEWS)
 	signoff run signoff/scx_part.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS)
