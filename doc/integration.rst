@@ -271,30 +271,49 @@ netlist         final                              final
 LEF             abstract                           abstract
 Liberty         slow, typical, fast                slow, fast
 SPEF            under slow, typical and fast       under slow and fast
-SDC             func, shift                        func, shift, and the crossings
-                                                   file that both source
+SDC             func and shift for each corner     func and shift for each corner,
+                                                   and the crossings file that
+                                                   both source
 scan chains     4 chains, traced                   20 chains, traced
 =============== ================================== ==================================
 
 ``MANIFEST.json`` gives for every file its level, kind, corner or mode,
 source, run, stamp hash, size and SHA-256, with the commit that packaged it.
 ``make handoff`` checks the package against the expected list, and the check
-must fail on a copy with a SPEF missing, an SDC emptied and an entry dropped,
-and the chain trace on a partition with a lost scan input.
+must fail on a copy with a SPEF missing, an SDC emptied, an entry dropped, an
+SDC that sources a missing file and one that sources the sign-off
+installation, and the chain trace on a partition with a lost scan input.
 
 * The SPEF is one OpenRCX extraction with the kit's only rule set, at one
   process corner. It is delivered under every corner's name, so the wire RC
   does not change between corners.
 * Each Liberty view is written in a session of its own corner, since a
   session with several corners gives the fast view the slow clock-to-output,
-  and with ideal port drivers, since the model would count a driver into
-  every arc. The top's models are timed through the partition's views. Flat
-  timing of the two netlists (``tests/flat_timing.sh``) is the reference
-  across the boundary.
-* The SDC files are the ones sign-off reads. The mode files source the
-  sign-off installation's SDC procedures to find their reference register,
-  and those procedures are not in the package. Without them the chip must
-  set each port delay against the register pin that sign-off chose.
+  and with the SDC's driving cells and output loads taken out, since the
+  model would count them into every arc. The top's models are timed through
+  both netlists with each partition copy's extraction, as flat timing is.
+  Timed through the partition's views, ``write_timing_model`` took a
+  partition's own tree into its choice of the latest sink but wrote only the
+  path to the partition's pin, which put release_1_1's fast ``clk`` maximum
+  under its minimum. ``make check-views`` compares every port arc and tree
+  path of each view with flat timing of the routed top.
+* The views hold one clock-to-output per output, the latest. At FF the
+  earliest outputs come up to 24 ps sooner at the write ports and
+  ``s_axis_tready`` and 110 ps sooner at ``prdata``, so hold at the chip's
+  capturing registers must be checked with flat timing or a margin. The
+  views carry no derate.
+* The SDC files are generated for each mode and corner from the ones
+  sign-off reads. Sign-off's files take their reference registers from the
+  sign-off installation's procedures, which are not in the package. The
+  generated files name the register that those procedures chose in plain
+  sta on the hand-off netlist and extraction, and the register moves with
+  the corner, so each corner has its own file. ``make handoff`` requires
+  each to give the sign-off file's worst setup and hold slack within 0.05 ps.
+  Sign-off itself times in OpenROAD on the layout database and, with its own
+  copy of the kit's clock gate view, can choose another register of nearly
+  the same arrival. Plain sta passes no clock through a kit clock gate held
+  open by its test enable, so in shift mode the chip's own timing of the
+  gated registers must allow for it.
 * The SRAM macros' cells in both GDS files are empty, because the kit has no
   layout for them.
 * The release package was made by ``make signoff`` in release_1_2, at

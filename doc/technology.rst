@@ -240,3 +240,28 @@ fitted file stays in ``CORRELATE_DIR``. ``make layer-rc`` writes
 ``tech/layer_rc.tcl`` itself, which every level of every block on this flow
 reads, so it is run only with the levels whose fit the flow is meant to
 carry.
+
+Views and constraints for a block with sub-blocks
+-------------------------------------------------
+
+These traps were met at the top and hold for any block that contains
+hardened sub-blocks.
+
+* A timing model of the block must be written through the sub-blocks'
+  netlists and extractions, not their Liberty views. ``write_timing_model``
+  picks the earliest and latest clock sink by whole latency, a sub-block
+  view's own tree included, and writes only the path to the sink's pin.
+  ``flow/top_views.tcl`` hands its session to sta, which reads each copy's
+  extraction with ``read_spef -path``, and refuses a view whose maximum tree
+  path lies under its minimum. ``make check-views`` compares every arc with
+  flat timing.
+* ``set_drive 0`` does not remove a ``set_driving_cell``, and an output
+  load read before the extraction stays in the reduced parasitics. The view
+  generator takes both out of the SDC while it reads it.
+* The sign-off SDCs take their reference registers from the sign-off
+  installation, and the chosen register moves with the corner. The hand-off
+  gets one generated SDC for each mode and corner (``flow/handoff_sdc.tcl``).
+* A flow SDC that leaves the scan enable free must give it a budget against
+  each domain that catches it, and cut the launches between domains. Timed
+  from ``clk`` into the ``pclk`` registers, the scan enable set the top's
+  stage margins after global route in release_1_2.

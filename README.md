@@ -77,14 +77,16 @@ repeat its checks.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition flow through global placement with its floorplan check, early constraint checks on both levels, the four-state reset check and the partition's scan shift |
-| `make -k signoff` | both levels from the checkout to GDS, the whole sign-off run on each (`SIGNOFF_FLAGS=--record` records their figures), the top's views, flat timing, the layout targets, scan shift on the final layouts, the reset check, the layer RC and stage-margin correlation, each own check also on its planted faults, and the hand-off package; `-k` goes on past a miss |
-| `make handoff` | GDS, LEF, Liberty and SPEF at each corner, netlist, sign-off SDC of each mode and the traced scan chains of both levels, with a manifest, in `build/handoff` |
+| `make ci` | the test command, run by `.ci/run`: sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition flow through global placement with its floorplan check, early constraint checks on both levels, the four-state reset check, the partition's scan shift and the macro collision bench |
+| `make -k signoff` | both levels from the checkout to GDS, the whole sign-off run on each (`SIGNOFF_FLAGS=--record` records their figures), the top's views and their check against flat timing, flat timing, the layout targets, scan shift on the final layouts, the reset check, the layer RC and stage-margin correlation, each own check also on its planted faults, and the hand-off package; `-k` goes on past a miss |
+| `make handoff` | GDS, LEF, Liberty and SPEF at each corner, netlist, an SDC for each mode and corner that stands without the sign-off installation, and the traced scan chains of both levels, with a manifest, in `build/handoff`; each SDC is compared with sign-off's |
 | `make part-final`, `make part-views` | `scx_part` to a routed database and GDS, and its LEF and Liberty at each corner |
 | `make top-final`, `make top-views` | `scx_top` to a routed database and GDS, with the partitions' layouts merged, and its LEF and Liberty at each corner |
 | `make correlate`, `make layer-rc` | requirements 7 and 8 on the built layouts; `layer-rc` rewrites `tech/layer_rc.tcl` |
 | `make reset-campaign` | the lost-reset campaign of the reset check (about 7 minutes, outside sign-off) |
-| `make top-picture` | the top's layout picture in `runs/` |
+| `make top-picture`, `make part-picture` | the layout pictures in `runs/` |
+| `make check-views` | the top's Liberty views against flat timing of the routed top |
+| `make bench-collide` | the whole bench with unknown data on a read and a write of one macro word on one edge, and the beat buffer's row check |
 | `make model` | the protocol and pipeline models (outside CI, about 7 minutes) |
 | `tests/run_bench.sh` | the testbench alone, in Verilator |
 
