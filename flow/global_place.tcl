@@ -37,6 +37,20 @@ foreach blockage [[ord::get_db_block] getBlockages] { odb::dbBlockage_destroy $b
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 
+# SCAN INPUT BUFFERS
+# The scan inputs had no load when buffer_ports ran, so each gets its port
+# buffer here, at its port. Without it the port met its first flop directly,
+# which sign-off's port buffer check fails wherever hold repair adds nothing.
+set block [ord::get_db_block]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set port [$block findBTerm $scan_in\[$chain\]]
+    set box [$port getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_$primary_flavour -net [[$port getNet] getName] \
+        -location $location -buffer_name scan_input$chain -net_name scan_input$chain
+}
+
 # LEGALIZATION
 # The globally placed cells are legalized already, so that the checks on this
 # database see every cell on its row and clear of the macro halos.
