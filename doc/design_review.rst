@@ -140,3 +140,111 @@ pass over the plan and the requirements alone, in which nothing was run.
        reset and from the clock gate's opening during reset, and changes
        only when the core accepts a new request.
      - Bench run ``core_reset`` (reads of a known non-zero register with the core reset at each of 49 offsets across the handshake).
+
+Review of release 1.2
+---------------------
+
+Release 1.2 was read again as the chip team and the next block's team would
+read it, with its run records, hand-off package and layouts. Rows V1 to V7
+are the cases that this found. V1 changed the RTL after freeze, and it
+replaces R1's rule that the wrapper returns old data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The beat buffer macros' read and write clocks are 25 ps apart (read
+       lead 95 ps, write lead 120 ps), and no macro view has an arc between
+       a read and a write of one word on one edge, so such a read returns an
+       undefined word. Nothing checked that the beat buffer never does it.
+       The counter bypass did: a read of one bin that met the write of
+       another bin of its word took the unwritten fields from the macro.
+       With a macro model that returns random data then, all 12 bench runs
+       failed (seed 1 of ``workload``: 163 same-word collisions, 31 of them
+       on another bin).
+     - serious
+     - Every counter update writes its whole word, the bypass keeps the
+       whole word of each update in flight and matches on the word address,
+       so the distance 3 update always replaces the undefined read. The
+       integration notes state the macros' clock pins and what the design
+       assumes of them.
+     - ``make bench-collide`` in CI: the whole bench with unknown data on a
+       same-edge read and write in every 1R1W model (12 of 12 pass), and a
+       row check at each beat buffer macro (never fires, and fires on a
+       planted slot overrun). The bin-counter model marks that read
+       undefined and fails with the old bypass (``bin_counter_match_bin``).
+   * - V2
+     - The hand-off SDCs source the sign-off installation for their
+       reference registers, which the chip team does not have.
+     - serious
+     - Each level, mode and corner gets a generated SDC with the reference
+       registers resolved in plain sta on the level's own results, and the
+       hand-off check refuses an SDC that sources a missing file or one
+       outside the package.
+     - ``make handoff``: ``handoff-sdc-compare`` (each generated SDC reads
+       without a warning and gives the sign-off SDC's worst slacks within
+       0.05 ps, and fails on another corner's SDC) and the check's planted
+       faults.
+   * - V3
+     - Release_1_1's fast view of the top gave ``clk`` a maximum tree path
+       of 267.8 ps under its minimum of 281.4 ps. ``write_timing_model``
+       picks the earliest and latest sink by their whole latency, a
+       partition view's own tree included, and writes only the path to the
+       sink's pin, so the maximum stopped at ``u_part2/clk``. The views also
+       kept the SDC's driving cells (``set_drive 0`` leaves them), 15 ps on
+       the tree paths at FF, and through the partition's views the write
+       ports were checked at an ideal input slew (``m2_axi_bvalid`` 43 ps
+       optimistic in setup at SS).
+     - serious
+     - The views are written in sta through both netlists with each copy's
+       extraction, with the SDC's driving cells and loads taken out, and the
+       generator refuses a view whose maximum tree path lies under its
+       minimum.
+     - ``make check-views`` in ``make signoff``: each view's port arcs and
+       tree paths against flat timing of the routed top, within 2 ps at
+       both corners. It fails on a hold check shifted by 5 ps, and on
+       release_1_1's fast view in seven groups (``clk`` tree path 158.8 ps).
+   * - V4
+     - The top's flow SDC launched the scan enable on ``clk`` into the
+       ``pclk`` registers' scan enable pins, a relation that neither
+       sign-off mode has. These pins were 64 of the 500 endpoints of the
+       stage margin check, each read 60 to 89 ps worse at global route than
+       routed, and they set requirement 8's figure there.
+     - moderate
+     - The scan enable gets a budget against ``pclk`` at the APB registers,
+       and its ``clk`` launch into them is cut, with the reason written.
+       The clock gates' and ``clk`` registers' scan enable pins stay timed
+       for setup and hold.
+     - The routed release_1_2 top under the new SDC (those pins at 9.38 ns
+       of setup slack against ``pclk``, the clock gates' scan enables still
+       timed), and the stage margins of release_1_3.
+   * - V5
+     - The plan still sized the design at 22,000 cells a partition and
+       16,000 of the top's own, about 104,000 for the engine, against about
+       82,000 placed.
+     - minor
+     - The plan gives the size by unit from release_1_2 and says where the
+       estimate was high (the partition's logic outside the merge) and low
+       (the crossbar). Nothing was padded or cut.
+     - The plan's tables, from the final netlists of release_1_2 and a
+       synthesis with the hierarchy kept.
+   * - V6
+     - The open rows for requirement 8 gave the latest figures only, which
+       hid that an earlier release had come closer.
+     - minor
+     - Every open row gives the best figure of record with its run, and the
+       latest.
+     - ``signoff/pending`` and the README.
+   * - V7
+     - The partition's layout picture outlined and named no macro.
+     - minor
+     - The partition's picture outlines and names its five macros, as the
+       top's does. Its LEF reader had taken a property definition for the
+       first macro.
+     - ``runs/scx_part_layout.png`` from ``make part-picture``.

@@ -109,6 +109,40 @@ mean of 592.1 ps. The routed top holds 1,836 hold buffers among its 23,345
 placed cells, 705 of them on the stream's data path into the beat buffer
 (release_1_2).
 
+Macro clocks
+~~~~~~~~~~~~
+
+No macro view has an arc between a read and a write of one word on one
+edge, so the design never uses the word that such a read returns. The
+macros' clock pins are clocked as follows (release_1_2, sign-off's clock
+arrival at each pin):
+
+============================= =========================== ================= ================
+macro                         clock pins                  SS                FF
+============================= =========================== ================= ================
+beat buffer, 4 x 128x64 1R1W  ``rclk``                    530.0 to 539.1 ps 306.3 to 314.3 ps
+                              ``wclk``                    483.5 to 492.8 ps 279.4 to 287.7 ps
+counters, 2 x 64x64 1R1W      ``rclk``, ``wclk`` on one   266.7 to 271.7 ps 156.0 to 163.1 ps
+in each partition             net
+staging, 3 x 256x64           ``clk``                     251.5 to 256.2 ps 145.3 to 151.3 ps
+in each partition
+============================= =========================== ================= ================
+
+The top's register mean is 592.1 ps at SS and 351.5 ps at FF, and the
+partition's own is 238.8 ps and 136.2 ps, at the partition's clock pin. A
+beat buffer macro's write clock therefore leads its read clock by about
+46 ps at SS and 27 ps at FF. The design assumes:
+
+* The beat buffer never reads and writes one row on one edge. Its slot
+  credits (``slot_free``) keep the write side off the rows still to be
+  read. The bench's row check at each macro did not fire in any of the 12
+  bench runs, and fires when the slot limit is one too high.
+* The counters never use the word that a read returns when a write to the
+  same word comes on the same edge. Every update writes its whole word, and
+  the update in flight replaces that read. The macro collision bench runs
+  the whole bench with unknown data on such a read.
+* The staging SRAMs have one port, so the question does not arise there.
+
 Resets
 ------
 
