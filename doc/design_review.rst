@@ -223,7 +223,8 @@ replaces R1's rule that the wrapper returns old data.
        for setup and hold.
      - The routed release_1_2 top under the new SDC (those pins at 9.38 ns
        of setup slack against ``pclk``, the clock gates' scan enables still
-       timed), and the stage margins of release_1_3.
+       timed), top_correlate_02. No routed build has the change yet, so its
+       effect on the stage margins is not measured.
    * - V5
      - The plan still sized the design at 22,000 cells a partition and
        16,000 of the top's own, about 104,000 for the engine, against about

@@ -49,6 +49,10 @@ release_1_2     scx_top   clock tree   0 (+36.1)  0          0 (+14.9)  n/a     
 release_1_2     scx_top   global route 0 (+25.3)  0          0 (+10.1)  0        n/a        3,904.1
 release_1_2     scx_top   routed       0 (+40.4)  0          0 (+9.7)   0        0          3,905.1
 release_1_2     scx_top   sign-off     0 (+65.1)  0          0 (+9.7)   0        0 [2]_     3,905.1
+release_1_3_rc1 scx_part  sign-off     0 (+25.7)  0          0 (+13.1)  0        0 [2]_     2,774.4 [7]_
+release_1_3_rc1 scx_top   placement    0 (+71.9)  0          -15.2      n/a      n/a        3,332.0
+release_1_3_rc1 scx_top   clock tree   0 (+20.8)  0          0 (+12.5)  n/a      n/a        3,892.8
+release_1_3_rc1 scx_top   global route n/a        n/a        n/a        40 [8]_  n/a        n/a
 =============== ========= ============ ========== ========== ========== ======== ========== ==========
 
 .. [1] Standard cells and macros together.
@@ -61,6 +65,10 @@ release_1_2     scx_top   sign-off     0 (+65.1)  0          0 (+9.7)   0       
 .. [6] Global route read the clock pins of ``u_part2`` and ``u_part3`` up
    to 140 ps later than the tree stage (part_correlate_06). The routed
    database met hold.
+.. [7] Sign-off failed on the port buffer check at ``scan_in[2]``; fixed in
+   ``31b8ccb`` and passed in a partition build of its own (release_1_3_rc1).
+.. [8] Global route stopped with 40 overflowed edges on channel 2's nets at
+   the east end of ``u_part1`` (top_correlate_02).
 
 Bench runs
 ----------
@@ -100,4 +108,7 @@ release_1_1       see record   flat hold passes, flat setup -13.9 ps at SS
 top_cts_04        trial        long clock wires before the partition balancing, beat
                                buffer read lead; tree-stage hold buffers 2,133 to 1,866
 release_1_2       see record   flat timing passes, top hold buffers 1,836 (7.9%)
+release_1_3_rc1   fail         partition port buffer check, top global route overflow
+top_correlate_02  attempt      channel 2's detours and the scan enable budget; trials
+                               T14 to T18 at global route
 ================= ============ ==========================================================

@@ -10,7 +10,10 @@ the hardened partition `scx_part` under the top `scx_top`, with 24 SRAM macros.
 
 ![Routed scx_top of release_1_2: the four partitions and the four beat buffer macros outlined](runs/scx_top_layout.png)
 
-The RTL is frozen at commit `840860a`. The frozen partition rectangle is
+The RTL is frozen at commit `840860a`. One change was made after freeze, at
+`4031d76`, because the macro collision bench failed: the counters write
+whole words and their bypass matches on the word (review row V1). The
+frozen partition rectangle is
 107.136 x 92.880 um (core 102.816 x 88.560 um at 53.2% starting
 utilization). The top's outline is an L in a 366.768 x 203.760 um box, with
 the notch from (238.356, 112.068) um to the north-east corner, and a die area
@@ -43,15 +46,32 @@ hold in both modes.
 The design is not signed off on everything the requirements ask:
 
 - Requirement 7 (layer RC) is missed: 14.5% at the median and 41.5% at the
-  95th percentile, against 10% and 20%, after four attempts (best median
-  12.8%, part_correlate_04; best 95th percentile 40.9%, release_1_1).
+  95th percentile, against 10% and 20%, after four attempts. The best
+  figures of record are 12.8% (part_correlate_04) and 40.9% (release_1_1).
 - Requirement 8 (stage margins) is met by the partition and missed by the
   top: 98.8 ps after the tree and 81.7 ps after global route, against 40 ps
-  and 25 ps (162.2 ps and 91.9 ps in release_1_1).
+  and 25 ps. The best figures of record are 45.5 ps after the tree
+  (release_1_0) and 74.9 ps after global route (top_correlate_01).
 
 These are listed in `signoff/pending`. Figures that rest on the SRAM
 macros' typical-only views (power, IR drop, slack through the macros) are
 estimates.
+
+## Since release 1.2
+
+Main carries the changes for the review of release 1.2 (rows V1 to V7 of
+`doc/design_review.rst`): the counters' whole-word bypass, the macro
+collision bench, the top's views written through both netlists and checked
+against flat timing, hand-off SDCs that stand without the sign-off
+installation, the scan enable's budget against `pclk` in the top's flow
+SDC, the partition's frozen core, balanced chains and scan input buffers,
+the plan's size by unit and the partition's layout picture. No build has
+yet signed them off. The first build from an empty build folder
+(release_1_3_rc1) stopped at the partition's port buffer check, since
+fixed and passed in a partition build of its own, and at the top's global
+route, which overflowed by 40 edges where channel 2's wires run round
+`u_part1` (top_correlate_02). Until a release is built, the figures below
+are release 1.2's.
 
 ## Documents
 
@@ -123,8 +143,8 @@ beside it ran the machine out of memory (top_cts_04).
 | reset check | catches planted lost resets | 81 of 100 (72 before) | reset_check_01 |
 | coverage, lines / branches | 90% / 90% | top 99.6% / 98.3%, partition 100% / 98.3% | bench closure runs |
 | mutants, all / control | 26 of 30 / 14 of 20 | partition 27 / 18, top 28 / 16 | bench closure runs |
-| layer RC (requirement 7) | 10% median, 20% p95 | 14.5% / 41.5% on the whole engine (miss; best median 12.8%, part_correlate_04; best p95 40.9%, release_1_1) | release_1_2 |
-| stage margins (requirement 8) | 40 ps after CTS, 25 ps after GR | partition 12.3 / 9.2 ps; top 98.8 / 81.7 ps (miss) | release_1_2 |
+| layer RC (requirement 7) | 10% median, 20% p95 | latest 14.5% / 41.5% on the whole engine (miss); best of record 12.8% median (part_correlate_04) and 40.9% p95 (release_1_1) | release_1_2 |
+| stage margins (requirement 8) | 40 ps after CTS, 25 ps after GR | partition 12.3 / 9.2 ps; top latest 98.8 / 81.7 ps (miss), best of record 45.5 ps after CTS (release_1_0) and 74.9 ps after GR (top_correlate_01) | release_1_2 |
 | top power | none set | 132.3 mW (estimate) | release_1_2 |
 
 ## Open items
@@ -139,7 +159,11 @@ beside it ran the machine out of memory (top_cts_04).
   stage reads channel 2's write-port outputs over `u_part1`
   (`m2_axi_wdata`) up to 192 ps better than the routed top, and global
   route reads the scan enable's paths into the `pclk` registers up to
-  89 ps worse (release_1_2).
+  89 ps worse (release_1_2). Channel 2's routed wires detour round
+  `u_part1` instead of crossing it on M7, and the same detours overflowed
+  the top's global route in release_1_3_rc1. The flow SDC no longer times
+  the scan enable from `clk` into the `pclk` registers, which no routed
+  build has measured yet (top_correlate_02).
 - The top's hold buffers (1,836, 7.9% of its cells) are led by the stream's
   data path into the beat buffer's write registers (705): the hold check
   there takes the port reference's early arrival against the register's
@@ -166,10 +190,12 @@ Known weaknesses:
   to confirm it.
 - Mutant survivors that change no port behaviour allowed by the specification
   are listed in the bench closure record.
-- The beat buffer macros' read and write clocks now differ by 25 ps at SS
-  (28 ps at FF). The kit's view of the macro has no timing arc between them,
-  so no check covers a read and a write of one address in the same cycle;
-  in the RTL, which the bench runs, both clock pins take one clock.
+- The beat buffer macros' write clocks lead their read clocks by about
+  46 ps at SS and 27 ps at FF (release_1_2), and no macro view has an arc
+  between a read and a write of one word on one edge. The bench's row check
+  shows that the beat buffer never does both to one row, and the counters
+  no longer use such a read (review row V1). The row check and the
+  collision data run on the RTL only, where both clock pins take one clock.
 - The top's global route takes the partition master as a plain cell while the
   router builds its grid, because the router blocks every layer over a
   hardened block (top_groute_01). A later router that changes this behaviour
