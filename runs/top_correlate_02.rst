@@ -87,14 +87,32 @@ T17   T14's buffers at their ports' x             0 overflow after 27 extra iter
 T18   the first route allowed to end congested    40 overflowed edges, and the incremental
                                                   route after electrical repair stopped on
                                                   them
+T19   200 congestion iterations in place of 50    stopped after 62 with 42 overflowed edges
+T20   T17, with every layer's adjustment at       0 overflow; setup +18.4 ps, hold +10.1 ps;
+      0.15 in place of 0.20                       ``scan_in[19]``'s wire to ``u_part3``
+                                                  158.0 ps
+T21   T17, with electrical repair splitting       0 overflow; setup -183.2 ps at
+      wires over 120 um at every stage            ``scan_out[18]``, hold -30.4 ps, 780 more
+                                                  cells
 ===== =========================================== =============================================
 
-Channel 2 therefore has two ways through, and each costs the other: its
-jogs in the south margin overflow it, and its jogs in the row channel push
-the scan inputs to ``u_part1`` and ``u_part3`` into long detours. A fix
-needs either room that only channel 2 uses for its jogs or the scan inputs
-to those partitions buffered along the row channel, and a routed build to
-judge it.
+Channel 2 has two ways through, and each costs the other: its jogs in the
+south margin overflow it, and its jogs in the row channel push the scan
+inputs to ``u_part1`` and ``u_part3`` into long detours. T20 gives the row
+channel the tracks for both. Slack at SS in ps, tree stage against global
+route:
+
+======================= ===================== =====================
+endpoint                release_1_2           T20
+======================= ===================== =====================
+``m2_axi_wdata[252]``   395.0 / 39.6          351.9 / 290.7
+``m2_axi_wdata[12]``    354.8 / 272.4         358.8 / 358.6
+``m2_axi_wdata[235]``   373.3 / 176.4         362.5 / 357.6
+``scan_in[19]`` path    n/a                   46.9 / 18.4
+======================= ===================== =====================
+
+Whether T20's detailed route ends clean, with less room kept for it, is
+judged in its own run.
 
 Scan enable into the APB registers
 ----------------------------------
