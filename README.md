@@ -13,9 +13,8 @@ the hardened partition `scx_part` under the top `scx_top`, with 24 SRAM macros.
 The RTL is frozen at commit `840860a`. One change was made after freeze, at
 `4031d76`, because the macro collision bench failed: the counters write
 whole words and their bypass matches on the word (review row V1). The
-frozen partition rectangle is
-107.136 x 92.880 um (core 102.816 x 88.560 um at 53.2% starting
-utilization). The top's outline is an L in a 366.768 x 203.760 um box, with
+frozen partition rectangle is 107.136 x 92.880 um (core 102.816 x 88.560 um
+at 53.2% starting utilization). The top's outline is an L in a 366.768 x 203.760 um box, with
 the notch from (238.356, 112.068) um to the north-east corner, and a die area
 of 62,958 um2.
 
