@@ -18,8 +18,11 @@ set port_skew_window 30
 # ROUTING
 # Global routing keeps this share of every layer's tracks for the detailed
 # router. At 0.25, as in the partition, a few edges of the row channel stayed
-# over capacity where channel 2's wires turn toward u_part2's pins.
-set routing_adjustment 0.20
+# over capacity where channel 2's wires turn toward u_part2's pins. With
+# channel 2's jogs in the row channel, at 0.20 a scan input's wire to u_part3
+# went round them and missed setup by 224 ps at global route (T17 of
+# top_correlate_02), and at 0.15 it met setup.
+set routing_adjustment 0.15
 set routed_over scx_part
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}

@@ -29,11 +29,14 @@ source flow/top_scan_stitch.tcl
 # the clock ports, which take the tree's root buffers instead.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$primary_flavour
 
-# Channel 2's output buffers move from the south edge to the row channel
-# under u_part2's pins, so that each drives the long M7 wire over u_part1 to
-# its port. Its input buffers stay at their ports and drive that wire
-# themselves: moved to the channel, they left the port's outside driver on
-# the whole wire, 401 ps of slew against 320 (top_signoff_01).
+# Channel 2's output buffers move from the south edge to the row channel,
+# each at its own port's x, so that it drives a straight M7 wire over u_part1
+# to its port. Placed at the x of u_part2's pin, the wire needed an east-west
+# jog that u_part1 leaves no layer for, and the router took it round the
+# partition (429 um for 118, top_correlate_02). Its input buffers stay at
+# their ports and drive that wire themselves: moved to the channel, they left
+# the port's outside driver on the whole wire, 401 ps of slew against 320
+# (top_signoff_01).
 set part2 [[$block findInst u_part2] getBBox]
 set channel_y [expr {[$part2 yMin] - round(3.0 * $micron)}]
 set core [$block getCoreArea]
@@ -48,16 +51,8 @@ foreach bterm [$block getBTerms] {
         $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [$core yMin]
         continue
     }
-    foreach iterm [$buffer getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || $net eq $port_net || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-        foreach pin [$net getITerms] {
-            if {[$pin getInst] ne $buffer} {
-                set box [$pin getBBox]
-                $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] $channel_y
-            }
-        }
-    }
+    set box [$bterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] $channel_y
 }
 detailed_placement
 
