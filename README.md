@@ -69,8 +69,11 @@ yet signed them off. The first build from an empty build folder
 (release_1_3_rc1) stopped at the partition's port buffer check, since
 fixed and passed in a partition build of its own, and at the top's global
 route, which overflowed by 40 edges where channel 2's wires run round
-`u_part1` (top_correlate_02). Until a release is built, the figures below
-are release 1.2's.
+`u_part1` (top_correlate_02). Channel 2's output buffers now stand at their
+ports' x, and global route keeps 0.15 of the tracks in place of 0.20. On
+that netlist global route then ended with no overflow and met timing (T20
+of top_correlate_02), but no detailed route of it has finished. Until a
+release is built, the figures below are release 1.2's.
 
 ## Documents
 
