@@ -111,8 +111,20 @@ endpoint                release_1_2           T20
 ``scan_in[19]`` path    n/a                   46.9 / 18.4
 ======================= ===================== =====================
 
-Whether T20's detailed route ends clean, with less room kept for it, is
-judged in its own run.
+T20 went on into detailed route at twelve threads, with less room kept for
+it. Its violations by iteration followed release_1_2's closely, and its end
+was not reached:
+
+============ ======== ======== ======== ======== ======== ======== ========
+iteration    0        1        2        3        4        5        6
+============ ======== ======== ======== ======== ======== ======== ========
+release_1_2  12,815   2,800    2,592    163      28       16       15
+T20          14,012   3,109    2,838    185      40       30       34
+============ ======== ======== ======== ======== ======== ======== ========
+
+Release_1_2's route ended with 0 markers. T20's channel 2 buffer placement
+and routing adjustment are in the flow since, to be judged by the next
+routed build.
 
 Scan enable into the APB registers
 ----------------------------------
@@ -193,5 +205,5 @@ Not run
 
 * No routed build has the scan enable change, so its effect on the margins
   after global route is not measured.
-* T14 and T17 stopped at global route. The trials' databases were not
-  routed in detail, and their slacks are global route's.
+* T14, T15 and T17 to T21 stopped at global route, T20 in detailed route.
+  Their slacks are global route's.
