@@ -54,6 +54,10 @@ channel ``k`` in the beat and ``S`` the value of ``BATCH.size`` at that time:
 3. If the beat carries TLAST, the batch is closed in all four partitions after
    the beat's own elements.
 
+These rules apply to a beat that carries a present element or TLAST. Any other
+beat is ignored once its format errors are counted, and never shows in
+``STATUS.busy`` or ``STATUS.queued``.
+
 A close when every count is 0 is not sent, so the engine never makes a batch
 that is empty in all four partitions. A batch can be empty in some
 partitions. Such a partition retires it without any write.
@@ -77,7 +81,7 @@ Each partition takes ``DIGIT.digit0`` and ``DIGIT.digit1`` when the first
 element or close of a batch reaches it, and uses that pair for every step of
 the batch. A write to ``DIGIT`` therefore never changes a batch that has
 reached the partitions. ``BATCH.size`` and ``CHANNEL.position`` are read by the
-crossbar when it dispatches a beat.
+crossbar when it takes a beat from the beat buffer.
 
 A configuration write can reach beats that were accepted before it but are
 still held ahead of the partitions. ``STATUS.queued`` is 1 while the beat
@@ -86,8 +90,10 @@ configuration write is made while ``STATUS.queued`` is 0, every beat accepted
 before the write is dispatched under the old ``BATCH`` and ``CHANNEL`` values,
 every beat accepted after its completion under the new ones, and each
 partition uses for a batch the ``DIGIT`` value in effect when its first entry
-of that batch was accepted on the stream. Writes made while ``STATUS.queued``
-is 1 apply to the beats still queued in an order that is free.
+of that batch was accepted on the stream. A write made while ``STATUS.queued``
+is 1 takes effect at one point among the queued beats, and that point is free.
+Beats before it use the old value and beats after it the new one. For
+``DIGIT`` the point is a batch boundary, which can differ between partitions.
 
 Sorting
 -------
@@ -151,25 +157,38 @@ mk_axi_bresp       in     [1:0] write response
   the last write's value while it is low. Before the first write after a
   reset their value is undefined.
 * A write is outstanding from its AW handshake until a B handshake. At most
-  64 writes are outstanding on a port. AWVALID and WVALID stay low while 64
-  are outstanding.
+  64 writes are outstanding on a port. No new write is presented while 64 are
+  outstanding.
 * BREADY is high whenever the core is out of reset. A response other than
   OKAY (``bresp`` not ``2'b00``) counts in ``RESP_ERRORS_k`` and sets
   ``IRQ_STATUS.response``. A response that arrives with no write outstanding
-  is accepted, counted as an error and does not change the outstanding count.
+  is accepted, counts in ``RESP_ERRORS_k``, sets ``IRQ_STATUS.response`` and
+  does not change the outstanding count.
 
 Latency
 -------
 
 With every AWREADY and WREADY held high and each B response returned within
-16 cycles, the last write of a batch is issued within 4,000 cycles of the beat
-that closes it being accepted on the stream, provided that at most four
-earlier batches are still unwritten when it closes. Each step of a batch takes
-its full time whatever the batch's size, so a run of small batches queues in
-the engine and the bound does not hold behind more than four of them. At
-steady state each partition retires a batch every 1,000 cycles or less. The
-bench measures this as the longest interval between the last writes of
+16 cycles, the last write of a batch is issued within 4,000 cycles of its
+close. The close is the acceptance on the stream of the beat that closes the
+batch, or the completion of the ``FLUSH`` write for a batch closed by a flush.
+The bound holds when at most four earlier batches are still unwritten at the
+close. Small batches can arrive faster than the engine retires them, so a run
+of them queues and the bound does not apply behind more than four of them.
+
+Under the same conditions, and with each element's channel drawn at random,
+each partition retires a batch every 1,000 cycles or less at steady state.
+The bench measures this as the longest interval between the last writes of
 consecutive batches on any port, and prints it as ``FIGURE batch_cycles N``.
+The limit also holds when every beat goes whole to one channel and that
+channel changes with every beat or never changes.
+
+Beats leave the beat buffer in order, and the crossbar takes a beat only when
+every channel queue has room for four entries. A run of beats whose elements
+all go to one channel therefore holds the whole block to that partition's
+rate. With ``BATCH.size`` 256, every lane present and the channel changing
+every 2 to 64 beats, the interval is 1,041 to 1,483 cycles. No bound is given
+for such input.
 
 Stream input
 ------------
@@ -226,14 +245,22 @@ offset    register        access reset       fields
   request while one is pending is merged with it. The bit reads 1 until the
   marker is in the beat buffer.
 * ``STATUS.busy`` is 1 while any element, close or flush marker is held
-  anywhere in the engine or a write is outstanding on any port.
+  anywhere in the engine or a write is outstanding on any port. A beat with
+  TLAST is a close until the crossbar takes it, even when the open batch is
+  empty. On an idle engine it therefore raises ``busy``, and ``idle`` is set
+  when it leaves.
   ``STATUS.queued`` is 1 while the beat buffer, a crossbar queue or a
   partition link holds a beat, a marker or an entry.
 * ``IRQ_STATUS`` bits are set by their event and cleared by writing 1. An
-  event in the same cycle as the clearing write wins. ``idle`` is set when
-  ``STATUS.busy`` falls.
+  event sets its bit within 4 ``clk`` cycles of the handshake that carries
+  it, and ``idle`` is set at the ``clk`` edge at which ``STATUS.busy`` falls.
+  A clearing write is applied in one ``clk`` cycle during the access, and an
+  event in that cycle or later leaves the bit set.
 * Counters are 32 bits, wrap, and are cleared only by the core reset.
-  ``BATCHES`` counts the closes sent (one for each close, not four).
+  ``BATCHES`` counts the closes sent (one for each close, not four). A
+  counter takes an event within 4 ``clk`` cycles of the handshake that
+  carries it, and a read returns the value held in one ``clk`` cycle during
+  the access.
 * A read or write of any other offset, including one that is not a multiple
   of four, and a write to a read-only register, completes with PSLVERR and
   has no effect. A read of such an offset returns
@@ -248,20 +275,22 @@ Resets
 ``rst_n`` is the reset of the core domain and the AXI reset of the stream and
 of all four write ports. ``presetn`` is the reset of the APB side. Both are
 asynchronous inputs, active low, and reach the logic only through their own
-synchronizers. ``clk`` and ``pclk`` run during both resets.
+synchronizers. ``clk`` and ``pclk`` run during both resets. An edge count in
+the table below is taken from the change of the reset input and names the
+edge that samples the value.
 
 ================ ================================= ============================
                  ``rst_n``                         ``presetn``
 ================ ================================= ============================
 minimum length   4 ``pclk`` periods (32 ``clk``)   4 ``pclk`` periods
-takes effect     TREADY low within 4 ``clk``       PREADY low within 3 ``pclk``
-                 edges; every output in its reset  edges; ``irq`` and PRDATA 0
-                 state within 8 ``clk`` edges      from the 4th ``pclk`` edge
+takes effect     TREADY low from the 5th ``clk``   PREADY low, and ``irq`` and
+                 edge, and AWVALID, WVALID and     PRDATA 0, from the 4th
+                 BREADY low from the 7th           ``pclk`` edge
 release          TREADY low through the 4th        the first access after
                  ``clk`` edge after ``rst_n``      release completes normally
-                 rises and high from the 5th       once the core is out of
-                 when the buffer has room; BREADY  reset
-                 high from the 16th edge
+                 rises and high from the 5th.      once the core is out of
+                 BREADY low through the 6th and    reset
+                 high from the 7th
 resets           every core register, counter,     the APB bridge, ``irq``,
                  queue and batch; the counter      PRDATA
                  memories are cleared after it
@@ -284,7 +313,8 @@ Core reset alone
   APB accesses to any register complete with PSLVERR while the core reset, as
   seen through its synchronizer in ``pclk``, is asserted. An access that
   starts 6 or more ``pclk`` edges after ``rst_n`` falls, and before it
-  rises, always completes with PSLVERR. A write that is
+  rises, always completes with PSLVERR. An access that starts 12 ``pclk``
+  edges or more after ``rst_n`` rises completes normally. A write that is
   answered with PSLVERR is never applied. An access that is in flight when the
   core reset takes effect completes either normally, with the value read
   before the reset, or with PSLVERR, and is applied at most once. After its
