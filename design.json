@@ -72,7 +72,8 @@
    "+test=core_reset +seed=9",
    "+test=apb_reset +seed=10",
    "+test=registers +seed=11",
-   "+test=random +seed=12"
+   "+test=random +seed=12",
+   "+test=empty_beats +seed=13"
   ]
  },
  "spec": "doc/interface.rst",

@@ -24,7 +24,7 @@ bench-collide:
 		$(BENCH_COLLIDE_FAULT)/build/test=format,seed=6.log 2>/dev/null || true); \
 	verdict=PASS; \
 	case "$$bench" in *", 0 failed") ;; *) verdict=FAIL; grep -m1 -E 'FAIL|failed' $(BENCH_COLLIDE_DIR)/bench.log || true ;; esac; \
-	if [ "$$runs" -ne 12 ]; then verdict=FAIL; echo "$$runs bench runs, expected 12"; fi; \
+	if [ "$$runs" -ne 13 ]; then verdict=FAIL; echo "$$runs bench runs, expected 13"; fi; \
 	if [ -s $(BENCH_COLLIDE_DIR)/patch.log ]; then verdict=FAIL; cat $(BENCH_COLLIDE_DIR)/patch.log; fi; \
 	if [ -z "$$caught" ] || ! grep -q 'format,seed=6 .* FAIL' $(BENCH_COLLIDE_DIR)/fault.log; then \
 		verdict=FAIL; tail -n 3 $(BENCH_COLLIDE_DIR)/fault.log; caught="slot overrun not caught"; \

@@ -175,6 +175,10 @@ package scx_model;
         end
       end
 
+      // A beat with no present element and no TLAST has no effect beyond its format errors.
+      if (needed.sum() == 0 && !last)
+        return;
+
       overflow = 0;
       for (int k = 0; k < CHANNELS; k++)
         if (count[k] + needed[k] > int'(size))

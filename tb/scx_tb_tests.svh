@@ -490,13 +490,16 @@
       config_write(REG_BATCH, 32'd32);
       ready_percent[0] = 0;
       update_timing();
+
+      // The stalled engine takes only about 145 of these beats, so they are queued at once rather
+      // than through push_beat, which would wait for room that never comes.
       for (int i = 0; i < 160; i++) begin
         bit [63:0] lanes [4];
         int zeros;
         zeros = (i % 10 == 9) ? 4 : random_range(1, 4);
         for (int lane = 0; lane < 4; lane++)
           lanes[lane] = random_element(lane < zeros ? 0 : random_range(1, 3));
-        push_beat(make_beat(lanes, 4'hf, (i % 10 == 9) || chance(20)));
+        stream_queue.push_back(make_beat(lanes, 4'hf, (i % 10 == 9) || chance(20)));
       end
       for (int waited = 0; waited < 4000 && tready_low_run < 200 && (stream_queue.size() > 0 || tvalid_q); waited++)
         clk_step();
@@ -1382,6 +1385,156 @@
       check_irq_state("random");
     endtask
 
+    // BEATS WITH NO PRESENT ELEMENT
+    bit        window_open;
+    int        window_edges;
+    int        window_irq_edges;
+    int        window_valid_edges;
+    int        window_stalled_edges;
+    int        window_reads;
+    int        window_busy_reads;
+    bit [31:0] window_status;
+
+    // irq and the stream handshake at every clk edge of the window
+    task automatic watch_window_edges();
+      while (window_open) begin
+        clk_step();
+        window_edges++;
+        if (irq !== 1'b0)
+          window_irq_edges++;
+        if (s_axis_tvalid) begin
+          window_valid_edges++;
+          if (s_axis_tready !== 1'b1)
+            window_stalled_edges++;
+        end
+      end
+    endtask
+
+    // STATUS read back to back, with no idle pclk cycle between accesses
+    task automatic poll_status_window();
+      bit [31:0] data;
+      bit error;
+      bit done;
+      while (apb_lock)
+        pclk_step();
+      apb_lock = 1'b1;
+      pclk_step();
+      while (window_open) begin
+        apb_transfer(1'b0, REG_STATUS, '0, data, error, done);
+        window_reads++;
+        if (error || data[1:0] != 2'b00) begin
+          window_busy_reads++;
+          window_status |= data;
+        end
+      end
+      apb_lock = 1'b0;
+    endtask
+
+    // Beats sent 200 cycles into a watched window that ends 300 cycles after the last of them
+    task automatic send_idle_window(input string what, input beat_t beats [$], input bit [31:0] irq_status);
+      longint taken_from;
+      irq_enable_write(32'h0000_0004);
+      write_expect(REG_IRQ_STATUS, 32'h0000_0007, 1'b0, {what, " IRQ_STATUS clear"});
+      repeat (4) pclk_step();
+
+      window_open          = 1'b1;
+      window_edges         = 0;
+      window_irq_edges     = 0;
+      window_valid_edges   = 0;
+      window_stalled_edges = 0;
+      window_reads         = 0;
+      window_busy_reads    = 0;
+      window_status        = '0;
+      taken_from           = accepted_beats;
+      fork
+        watch_window_edges();
+        poll_status_window();
+        begin
+          wait_cycles(200);
+          foreach (beats[i])
+            push_beat(beats[i]);
+          wait_stream_idle();
+          wait_cycles(300);
+          window_open = 1'b0;
+        end
+      join
+
+      note($sformatf("%s: %0d STATUS reads and %0d clk edges watched", what, window_reads, window_edges));
+      if (accepted_beats - taken_from != longint'(beats.size()) || window_valid_edges != beats.size()
+          || window_stalled_edges != 0)
+        fail($sformatf("%s: %0d beats accepted in %0d TVALID cycles, %0d with TREADY low, expected %0d",
+                       what, accepted_beats - taken_from, window_valid_edges, window_stalled_edges,
+                       beats.size()));
+      if (window_irq_edges != 0)
+        fail($sformatf("%s: irq high at %0d of %0d clk edges with only idle enabled",
+                       what, window_irq_edges, window_edges));
+      if (window_busy_reads != 0)
+        fail($sformatf("%s: STATUS busy or queued (or PSLVERR) in %0d of %0d reads, bits seen %h",
+                       what, window_busy_reads, window_reads, window_status));
+      if (window_reads < 4)
+        fail($sformatf("%s: only %0d STATUS reads in the window", what, window_reads));
+      read_expect(REG_IRQ_STATUS, irq_status, {what, " IRQ_STATUS"});
+      check_counters(what);
+    endtask
+
+    task automatic test_empty_beats();
+      bit [31:0] format_before;
+      bit [31:0] batches;
+      bit error;
+      bit [63:0] lanes [4];
+      beat_t beats [$];
+      string what;
+      longint watch_end;
+      set_ports(100, 1, 4, 0);
+
+      // One to four empty beats in a row, any TDATA
+      for (int count = 1; count <= 4; count++) begin
+        beats.delete();
+        for (int i = 0; i < count; i++) begin
+          for (int lane = 0; lane < 4; lane++)
+            lanes[lane] = random_element(random_range(0, 3));
+          beats.push_back(make_beat(lanes, 4'b0000, 1'b0));
+        end
+        // The name goes through a variable, because Verilator 5.046 aborted (invalid free) on
+        // return from this suspending task when the argument was a conditional expression.
+        what = count == 1 ? "one empty beat" : $sformatf("%0d empty beats", count);
+        send_idle_window(what, beats, 32'd0);
+      end
+
+      // A partly kept lane and no present element
+      apb_read(REG_FORMAT_ERRORS, format_before, error);
+      beats.delete();
+      for (int lane = 0; lane < 4; lane++)
+        lanes[lane] = random_element(lane);
+      beats.push_back(make_beat(lanes, 4'b0000, 1'b0));
+      beats[0].keep = 32'h0000_f000;
+      send_idle_window("partly kept lane alone", beats, 32'h0000_0002);
+      read_expect(REG_FORMAT_ERRORS, format_before + 32'd1, "partly kept lane alone FORMAT_ERRORS");
+      write_expect(REG_IRQ_STATUS, 32'h0000_0007, 1'b0, "clear format");
+
+      // An empty beat leaves open a batch over a lowered size
+      stream_counts('{20, 0, 0, 0}, 1'b0, 1'b0);
+      config_write(REG_BATCH, 32'd10);
+      batches = model.batches;
+      read_expect(REG_BATCHES, batches, "BATCHES before the empty beat");
+      push_beat(make_beat(lanes, 4'b0000, 1'b0));
+      wait_stream_idle();
+      if (model.batches != batches)
+        fail("reference model closed the batch on an empty beat");
+      watch_end = cycle + 400;
+      while (cycle < watch_end)
+        read_expect(REG_BATCHES, batches, "BATCHES after an empty beat");
+
+      // The next beat with an element closes the 20 elements first
+      for (int lane = 0; lane < 4; lane++)
+        lanes[lane] = random_element(1);
+      push_beat(make_beat(lanes, 4'b0010, 1'b0));
+      wait_writes("batch closed behind an empty beat", LATENCY_BOUND);
+      read_expect(REG_BATCHES, batches + 32'd1, "BATCHES after the next element");
+      drain("empty beats");
+      check_counters("empty beats");
+    endtask
+
     task automatic run_test(input string name);
       case (name)
         "workload":     test_workload();
@@ -1396,6 +1549,7 @@
         "apb_reset":    test_apb_reset();
         "registers":    test_registers();
         "random":       test_random();
+        "empty_beats":  test_empty_beats();
         default:        fail($sformatf("unknown test %s", name));
       endcase
     endtask

@@ -19,6 +19,7 @@ runs=(
   "+test=apb_reset +seed=10"
   "+test=registers +seed=11"
   "+test=random +seed=12"
+  "+test=empty_beats +seed=13"
 )
 
 # Sign-off needs no model of kit cells in RTL. Verilator cannot read the
