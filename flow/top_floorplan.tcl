@@ -221,8 +221,10 @@ place_column $test_ports [expr {$part0_north - 8.0}] M4
 # come straight down on the layer of the partition's pin, M3 or M5. Channel 2
 # runs over u_part1 on M7, the only layer that the partition leaves free, and
 # takes two of every three M7 tracks clear of the grid's columns, so that the
-# router keeps a third in hand. Its pins keep the partition pins' order,
-# centred under them.
+# router keeps a third in hand. Its pins keep the partition pins' order and
+# are centred under them as far as the channels' order allows. The span is
+# wider than the east half of u_part1, so it starts just east of channel 1's
+# last pin and may reach past u_part1 toward channel 3.
 proc partition_pin {port} {
     set net [[[ord::get_db_block] findBTerm $port] getNet]
     foreach iterm [$net getITerms] {
@@ -249,14 +251,9 @@ array set track {M3 {0.009 0.036 0.018} M5 {0.012 0.048 0.024} M7 {0.016 0.064 0
 foreach bterm [$block getBTerms] {
     if {[regexp {^m(\d)_axi_} [$bterm getName] -> k]} { lappend write_ports($k) [$bterm getName] }
 }
-set free_tracks {}
-lassign [box_of u_part1] part1_x0 - part1_x1 -
-lassign $track(M7) offset pitch
-for {set at [expr {$offset + $pitch * ceil(($part1_x0 + 1.0 - $offset) / $pitch)}]} {$at < $part1_x1 - 1.0} {set at [expr {$at + $pitch}]} {
-    if {[column_clear $at]} { lappend free_tracks $at }
-}
-
-for {set k 0} {$k < 4} {incr k} {
+set channel_gap 1.0
+set channel2_pitch 1.5           ;# free M7 tracks a pin
+foreach k {0 1 3 2} {
     set ranked {}
     foreach port $write_ports($k) {
         lassign [partition_pin $port] inst x layer
@@ -269,15 +266,22 @@ for {set k 0} {$k < 4} {incr k} {
     set placed_at {}
 
     if {$k == 2} {
-        set slots [expr {int(ceil(1.5 * [llength $ranked]))}]
-        if {$slots > [llength $free_tracks]} { error "u_part1 has [llength $free_tracks] free M7 tracks, channel 2 needs $slots" }
+        set west [expr {[lindex $span(1) 3] + $channel_gap}]
+        set east [expr {[lindex $span(3) 2] - $channel_gap}]
+        set free_tracks {}
+        lassign $track(M7) offset pitch
+        for {set at [expr {$offset + $pitch * ceil(($west - $offset) / $pitch)}]} {$at < $east} {set at [expr {$at + $pitch}]} {
+            if {[column_clear $at]} { lappend free_tracks $at }
+        }
+        set slots [expr {int(ceil($channel2_pitch * [llength $ranked]))}]
+        if {$slots > [llength $free_tracks]} { error "channels 1 and 3 leave [llength $free_tracks] free M7 tracks, channel 2 needs $slots" }
         set centre [expr {([lindex $ranked 0 0] + [lindex $ranked end 0]) / 2}]
         set first 0
         while {$first + $slots < [llength $free_tracks] && [lindex $free_tracks [expr {$first + $slots / 2}]] < $centre} { incr first }
         set index 0
         foreach entry $ranked {
             lassign $entry x port layer
-            set at [lindex $free_tracks [expr {$first + $index * 3 / 2}]]
+            set at [lindex $free_tracks [expr {$first + int(floor($index * $channel2_pitch + 1e-9))}]]
             place_pin -pin_name $port -layer M7 -location [list $at 0.016] -pin_size {0.032 0.032} -force_to_die_boundary
             lappend placed_at $at
             incr index

@@ -71,10 +71,25 @@ $(TOP_DIR)/3_floorplan.odb: $(TOP_DIR)/stamps/floorplan
 	$(call top_stage,floorplan,$(OPENROAD) flow/top_floorplan.tcl)
 	@cat $(TOP_DIR)/reports/floorplan.txt
 
+# The write ports' channel order is checked before the grid is built, and the
+# check must fail on a copy with one of channel 2's pins west of channel 1.
+.PHONY: check-top-floorplan
+check-top-floorplan: $(TOP_DIR)/3_floorplan.odb
+	$(call top_stage,check_floorplan,CHECK_DB=$(TOP_DIR)/3_floorplan.odb CHECK_REPORT=$(TOP_DIR)/reports/check_floorplan.txt $(OPENROAD) tests/check_top_floorplan.tcl)
+	@cat $(TOP_DIR)/reports/check_floorplan.txt
+	$(call top_stage,floorplan_faults,CHECK_DB=$(TOP_DIR)/3_floorplan.odb BAD_DB=$(TOP_DIR)/floorplan_faults.odb $(OPENROAD) tests/cases/top_floorplan_faults.tcl)
+	@if CHECK_DB=$(TOP_DIR)/floorplan_faults.odb CHECK_REPORT=$(TOP_DIR)/reports/check_floorplan_faults.txt \
+		$(OPENROAD) tests/check_top_floorplan.tcl > $(TOP_DIR)/logs/check_floorplan_faults.log 2>&1; then \
+		echo "check_top_floorplan passed a floorplan with a planted fault"; exit 1; \
+	fi
+	@grep -q "FAIL order: 1 pins of write port 2 lie west of write port 1" $(TOP_DIR)/reports/check_floorplan_faults.txt || \
+		{ cat $(TOP_DIR)/reports/check_floorplan_faults.txt; echo "check_top_floorplan missed the planted fault"; exit 1; }
+	@echo "check_top_floorplan: fails on the planted fault"
+
 # POWER GRID
 top-pdn: $(TOP_DIR)/4_pdn.odb
 
-$(TOP_DIR)/stamps/pdn: FORCE | $(TOP_DIR)/3_floorplan.odb
+$(TOP_DIR)/stamps/pdn: FORCE | $(TOP_DIR)/3_floorplan.odb check-top-floorplan
 	$(call stamp,flow/top_pdn.tcl $(TOP_COMMON) $(TOP_DIR)/3_floorplan.odb)
 
 $(TOP_DIR)/4_pdn.odb: $(TOP_DIR)/stamps/pdn
