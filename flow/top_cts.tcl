@@ -250,8 +250,17 @@ repair_timing -setup -setup_margin $setup_margin(cts) -max_utilization $max_util
 detailed_placement
 
 # PORT REGISTERS
-# Moved once the tree and the setup repair are final.
+# Moved once the tree and the setup repair are final. A register that takes a
+# clock buffer of its own can follow moved ones, whose stale parasitics stop
+# insert_buffer with EST-0104, so each insertion estimates them again first.
+rename insert_buffer insert_buffer_on_stale
+proc insert_buffer {args} {
+    estimate_parasitics -placement
+    insert_buffer_on_stale {*}$args
+}
 source flow/port_registers.tcl
+rename insert_buffer {}
+rename insert_buffer_on_stale insert_buffer
 
 # HOLD REPAIR
 estimate_parasitics -placement
