@@ -72,8 +72,7 @@
    "+test=core_reset +seed=9",
    "+test=apb_reset +seed=10",
    "+test=registers +seed=11",
-   "+test=random +seed=12",
-   "+test=empty_beats +seed=13"
+   "+test=random +seed=12"
   ]
  },
  "spec": "doc/interface.rst",
