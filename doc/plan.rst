@@ -276,8 +276,11 @@ The partition LEF has its write port on the south edge, east half, and the
 ``in_``, ``cfg_``, ``stat_``, clock, reset and scan pins on the north edge near
 the west corner. With ``u_part1`` mirrored, the south pins come out in channel
 order: channel 0 under ``u_part0``, channel 1 under the west half of
-``u_part1``, channel 2 under its east half and channel 3 under ``u_part3``.
-Channel 2 reaches its pins on M7 straight down over ``u_part1``.
+``u_part1``, channel 2 east of channel 1 and channel 3 under ``u_part3``.
+Channel 2 reaches its pins on M7 straight down over the east half of
+``u_part1``. Its 612 pins take 1.5 free M7 tracks each, about 77 um, which is
+more than that half, so they start just east of channel 1's last pin and run
+on past ``u_part1`` toward channel 3.
 
 Inside a partition the staging macros sit on the west and east edges with
 their pins toward the core, the counter macros beside the ``bin_counter``
