@@ -56,6 +56,60 @@ proc marker_nets {} {
     return $nets
 }
 
+# A marker that outlives the first route can sit at a pin that the router
+# cannot leave past a grid column's via stack (an M3 spacing marker to VSS
+# beside a scan enable pin stayed through 64 iterations and a reroute,
+# release_1_3). Each cell of a marker net within 1 um of its marker is moved
+# 0.6 um away from it, a column's width, and the fill, the changed nets'
+# guides and their wires are laid again.
+proc move_marker_cells {nets} {
+    global out block micron fill_cells
+    set fd [open $out/reports/route_drc.rpt]
+    set markers [read $fd]
+    close $fd
+    set moves {}
+    foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $markers] {
+        set x [expr {($x0 + $x1) / 2 * $micron}]
+        set y [expr {($y0 + $y1) / 2 * $micron}]
+        foreach net [dict values $nets] {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+                set box [$inst getBBox]
+                if {[$box xMin] > $x + $micron || [$box xMax] < $x - $micron || [$box yMin] > $y + $micron || [$box yMax] < $y - $micron} continue
+                set step [expr {[$box xMin] + [$box xMax] > 2 * $x ? 0.6 : -0.6}]
+                dict set moves [$inst getName] [list $inst $step]
+            }
+        }
+    }
+    if {![dict size $moves]} { return 0 }
+
+    remove_fillers
+    with_blocks_as_cells { global_route -start_incremental }
+    set site [[lindex [$block getRows] 0] getSite]
+    set pitch [$site getWidth]
+    set changed {}
+    dict for {name move} $moves {
+        lassign $move inst step
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $pitch * round($step * $micron / $pitch)}] $y
+        puts "route: moved $name by $step um"
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set changed [$net getName] $net }
+        }
+    }
+    detailed_placement
+    dict for {name net} $changed {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    route_globally -end_incremental -allow_congestion -congestion_report_file $out/reports/route_congestion.rpt
+    filler_placement $fill_cells
+    global_connect
+    check_placement
+    return [dict size $moves]
+}
+
 if {$resume} {
     set fd [open $out/reports/route_drc.rpt]
     set violations [regexp -all -line {^violation type:} [read $fd]]
@@ -76,6 +130,7 @@ for {set pass 1} {$pass <= 2 && $violations} {incr pass} {
     foreach net [dict values $nets] {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
+    move_marker_cells $nets
     detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
     set violations [drt::detailed_route_num_drvs]
 }
