@@ -110,6 +110,29 @@ proc move_marker_cells {nets} {
     return [dict size $moves]
 }
 
+# As in the ECO stage, a route after the moves can stop on a pin without an
+# access point (DRT-1231) on a net that was not touched. That net loses its
+# wires too, and the route runs again, twice at most.
+proc route_again {} {
+    global out block
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch { detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter 64 -verbose 1 } message]
+        set log [utl::teeStringEnd]
+        if {!$failed} return
+        set blocked {}
+        foreach {- pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log] {
+            set iterm [$block findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { dict set blocked [[$iterm getNet] getName] [$iterm getNet] }
+        }
+        if {$attempt > 2 || ![dict size $blocked]} { error $message }
+        puts "route: attempt $attempt stopped on [join [dict keys $blocked] { }], routed again"
+        foreach net [dict values $blocked] {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+    }
+}
+
 if {$resume} {
     set fd [open $out/reports/route_drc.rpt]
     set violations [regexp -all -line {^violation type:} [read $fd]]
@@ -131,7 +154,7 @@ for {set pass 1} {$pass <= 2 && $violations} {incr pass} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     move_marker_cells $nets
-    detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+    route_again
     set violations [drt::detailed_route_num_drvs]
 }
 check_antennas -report_file $out/reports/route_antennas.txt
