@@ -176,8 +176,8 @@ of this block (derived in top_floorplan_01). The top's LEF abstract obstructs
 each layer over the L alone, as two rectangles, so a placer or router that
 reads it can use the notch (release_1_1).
 
-Pin positions, from the top's LEF abstract (top_signoff_03, unchanged in
-release_1_1):
+Pin positions, from the top's LEF abstract (top_signoff_03), with write
+port 2 as the top's floorplan of release_1_3 places it:
 
 ============================== ====== ===== ============================
 pins                           edge   layer position (um)
@@ -194,7 +194,7 @@ stream lane 3                  west   M4    y 174.144 to 180.984
 stream lane 2                  west   M4    y 190.944 to 197.784
 write port 0                   south  M3    x 57.636 to 101.646
 write port 1                   south  M3    x 130.644 to 174.654
-write port 2                   south  M7    x 149.952 to 227.168
+write port 2                   south  M7    x 175.680 to 252.256
 write port 3                   south  M3    x 291.888 to 335.898
 ``VDD``, ``VSS``               top    M9    51 straps each
 ============================== ====== ===== ============================
@@ -204,7 +204,9 @@ write port 3                   south  M3    x 291.888 to 335.898
 * Write ports 0, 1 and 3 stand under their partition's own pins. Channel 1
   comes out in mirrored order, because ``u_part1`` is mirrored.
 * Channel 2 runs over ``u_part1`` on M7, the only layer that the partition
-  leaves free, and its pins are spread over 77.2 um.
+  leaves free, and its pins are spread over 76.6 um. They start 1 um east of
+  channel 1's last pin and run on past ``u_part1`` toward channel 3, so every
+  pin of a channel lies east of every pin of the channel before it.
 * The stream lanes sit level with their beat-buffer macros, and the clock
   and reset pins at the channel between the two partition rows.
 
