@@ -6,9 +6,16 @@ set_clock_uncertainty -setup 40 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
 
 # MODE
+set scan_enable_loads {}
+foreach pin [get_fanout -from [get_ports scan_en] -flat -endpoints_only] {
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend scan_enable_loads $pin }
+}
 # Shift holds the scan enable high, so every flop takes its scan input and
-# every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# every clock gate is open. The case is set on the pins that the enable
+# reaches, not on the port, and leaves out the clock gates' test inputs,
+# because OpenSTA passes no rising edge through a gate whose SE is held at 1
+# and would leave every register behind it without a clock.
+set_case_analysis 1 $scan_enable_loads
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -54,6 +61,14 @@ set_input_delay {*}$core -max 2500 $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
 set_output_delay {*}$core -max 2500 $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
+
+# SCAN ENABLE
+# The enable reaches the clock gates of both domains as data and is launched
+# from clk only. Into the APB domain's gates it is then timed as a path from
+# clk to pclk, both at 10 ns, which keeps the bound that sign-off asks of
+# every path between the clocks.
+set_input_delay {*}$core -max 2500 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # APB PORTS
 set apb_inputs [get_ports {paddr[*] psel penable pwrite pwdata[*] scan_in[3]}]

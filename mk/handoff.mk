@@ -93,10 +93,11 @@ handoff-faults:
 	@echo "handoff_scan: fails on a broken chain"
 
 # STANDALONE SDC AGAINST SIGN-OFF
-# Every generated SDC must read in plain sta without a warning and give the
-# sign-off SDC's worst slacks within 0.05 ps, and the comparison must fail on
-# the slow partition SDC replaced by the fast one, whose reference register
-# differs.
+# Every generated SDC must read in plain sta without a warning, give the
+# sign-off SDC's worst slacks within 0.05 ps, and leave no register without a
+# clock and no endpoint unconstrained. The comparison must fail on the slow
+# partition SDC replaced by the fast one, whose reference register differs,
+# and on the slow partition shift SDC with the scan enable held at its port.
 .PHONY: handoff-sdc-compare
 handoff-sdc-compare:
 	@tests/handoff_sdc_compare.sh $(HANDOFF_DIR)
@@ -109,3 +110,10 @@ handoff-sdc-compare:
 		cat $(HANDOFF_TEST_DIR)/sdc_compare.log; echo "handoff_sdc_compare did not fail on another corner's SDC"; exit 1; \
 	fi
 	@echo "handoff_sdc_compare: fails on another corner's SDC"
+	@rm $(HANDOFF_TEST_DIR)/sdc/$(PART)/$(PART)_shift_slow.sdc
+	@cat $(HANDOFF_DIR)/$(PART)/$(PART)_shift_slow.sdc tests/cases/flat_timing_scan_enable_port.sdc > $(HANDOFF_TEST_DIR)/sdc/$(PART)/$(PART)_shift_slow.sdc
+	@status=0; tests/handoff_sdc_compare.sh $(HANDOFF_TEST_DIR)/sdc $(PART):shift:slow > $(HANDOFF_TEST_DIR)/sdc_scan_enable.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "^$(PART) shift slow .* FAIL.*untimed" $(HANDOFF_TEST_DIR)/sdc_scan_enable.log; then \
+		cat $(HANDOFF_TEST_DIR)/sdc_scan_enable.log; echo "handoff_sdc_compare did not fail with the scan enable held at its port"; exit 1; \
+	fi
+	@echo "handoff_sdc_compare: fails with the scan enable held at its port"

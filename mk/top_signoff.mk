@@ -19,12 +19,18 @@ signoff-top: signoff-part $(TOP_DIR)/6_final.gds
 
 # FLAT TIMING
 # Both netlists linked, the top's parasitics and the partition's for each
-# copy, in both modes. Two planted faults: a clock with 440 ps of setup
-# uncertainty must fail, and a partition extraction without nets must stop
-# the check as unable to run.
+# copy, in both modes. Every register must see its clock's active edge and
+# every endpoint must be constrained. Three planted faults: a clock with 440 ps
+# of setup uncertainty must fail, the scan enable held at its port must fail
+# on the registers behind the clock gates, and a partition extraction without
+# nets must stop the check as unable to run.
 check-flat: $(TOP_DIR)/6_final.spef $(PART_DIR)/6_final.spef
 	@tests/flat_timing.sh func
 	@tests/flat_timing.sh shift
+	@status=0; tests/flat_timing.sh shift tests/cases/flat_timing_scan_enable_port.sdc > $(CHECKS_DIR)/flat_scan_enable_fault.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "registers without a clock on their active edge" $(CHECKS_DIR)/flat_scan_enable_fault.log; then \
+		cat $(CHECKS_DIR)/flat_scan_enable_fault.log; echo "flat timing did not fail with the scan enable held at its port"; exit 1; fi; \
+	echo "flat timing: fails with the scan enable held at its port ($$(head -n 1 $(CHECKS_DIR)/flat_scan_enable_fault.log))"
 	@status=0; tests/flat_timing.sh func tests/cases/flat_timing_late_capture.sdc > $(CHECKS_DIR)/flat_fault.log 2>&1 || status=$$?; \
 	if [ $$status -ne 1 ]; then cat $(CHECKS_DIR)/flat_fault.log; echo "flat timing did not fail on the planted fault"; exit 1; fi; \
 	echo "flat timing: fails on the planted fault ($$(head -n 1 $(CHECKS_DIR)/flat_fault.log))"

@@ -1,6 +1,6 @@
 # Run by sta from the project's root. The environment names the mode, the
 # corner, the report and an optional extra SDC, read last, which the fault
-# case uses. Each corner runs in a session of its own: with two corners
+# cases use. Each corner runs in a session of its own: with two corners
 # defined, every read_spef -corner replaces that corner's parasitics, so only
 # the last file read (one partition copy) was annotated.
 set mode $::env(FLAT_MODE)
@@ -55,6 +55,46 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 if {[info exists ::env(FLAT_EXTRA_SDC)]} { read_sdc $::env(FLAT_EXTRA_SDC) }
 set_propagated_clock [all_clocks]
 
+# UNTIMED
+# check_setup lists registers without a clock and endpoints without a check.
+# A line of its report that is not understood, or a count that does not match
+# the pins listed under it, stops the check.
+sta::redirect_string_begin
+set clean [check_setup -verbose -no_clock -unconstrained_endpoints]
+set setup_report [sta::redirect_string_end]
+set untimed [dict create unclocked {} unconstrained {}]
+set counts [dict create unclocked 0 unconstrained 0]
+set kind ""
+foreach line [split [string trimright $setup_report \n] \n] {
+    if {[regexp {^Warning: There (?:is|are) (\d+) (unclocked) register/latch pins?\.$} $line -> count kind]
+        || [regexp {^Warning: There (?:is|are) (\d+) (unconstrained) endpoints?\.$} $line -> count kind]} {
+        dict set counts $kind $count
+    } elseif {$kind ne "" && [regexp {^  (\S+)$} $line -> pin]} {
+        dict lappend untimed $kind $pin
+    } else {
+        error "check_setup report not understood: '$line'"
+    }
+}
+set listed [dict map {kind pins} $untimed { llength $pins }]
+if {$listed ne $counts || $clean != ($listed eq {unclocked 0 unconstrained 0})} {
+    error "check_setup report not understood: counts $counts, listed $listed, returned $clean"
+}
+
+# This OpenSTA takes a register as clocked when any edge of its clock reaches
+# it. A clock gate whose SE or ENA is held at 1 passes only the falling edge,
+# so every register is also asked for an arrival on its own active edge.
+foreach {edge property} {rise arrival_max_rise fall arrival_max_fall} {
+    foreach pin [all_registers -${edge}_clock [all_clocks] -clock_pins] {
+        set arrival [get_property $pin $property]
+        if {$arrival eq "-INF"} {
+            dict lappend untimed unclocked [get_full_name $pin]
+        } elseif {![string is double -strict $arrival]} {
+            error "clock arrival at [get_full_name $pin] not understood: '$arrival'"
+        }
+    }
+}
+dict set untimed unclocked [lsort -unique [dict get $untimed unclocked]]
+
 # PATH CLASSES
 # Each endpoint's worst path is put in one class by where it starts and ends:
 # inside the top, inside one partition, across the boundary, or at a
@@ -82,6 +122,14 @@ set fd [open $report w]
 puts $fd "mode $mode"
 puts $fd "unannotated_drivers_$corner $unannotated"
 set failures {}
+set untimed_file [open [file rootname $report]_untimed.txt w]
+foreach {kind text} {unclocked "registers without a clock on their active edge" unconstrained "unconstrained endpoints"} {
+    set pins [dict get $untimed $kind]
+    puts $fd "${kind}_$corner [llength $pins]"
+    foreach pin $pins { puts $untimed_file "$kind $pin" }
+    if {[llength $pins]} { lappend failures "[llength $pins] $text, the first [lindex $pins 0]" }
+}
+close $untimed_file
 set check [dict get {slow max fast min} $corner]
 set name [dict get {slow setup fast hold} $corner]
 set worst {}

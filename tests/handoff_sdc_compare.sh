@@ -38,7 +38,7 @@ session() {
 }
 
 worst=0
-printf "%-32s %-22s %-22s %-22s %-22s\n" "handoff_sdc_compare (ps)" "setup signoff/standalone" "hold" "port setup" "port hold"
+printf "%-32s %-22s %-22s %-22s %-22s %-22s\n" "handoff_sdc_compare (ps)" "setup signoff/standalone" "hold" "port setup" "port hold" "untimed"
 for case in $cases; do
   IFS=: read -r level mode corner <<< "$case"
   views=""
@@ -58,7 +58,8 @@ for case in $cases; do
   fi
 
   # Any warning or error in either session fails the case, as does a slack
-  # that differs by more than the tolerance or is missing on one side.
+  # that differs by more than the tolerance or is missing on one side, or a
+  # register without a clock or an unconstrained endpoint on either side.
   warnings=$(grep -ciE "^(warning|error)|\[(warning|error)" "$logs/${name}_signoff.log" "$logs/${name}_standalone.log" | awk -F: '{ n += $NF } END { print n }')
   verdict=$(awk -v a="$reference" -v b="$result" -v tolerance=$tolerance -v warnings="$warnings" 'BEGIN {
     split(a, x, " "); split(b, y, " "); fail = warnings > 0
@@ -66,10 +67,21 @@ for case in $cases; do
       line = line sprintf(" %10s %10s ", x[i], y[i])
       if (x[i] == "none" || y[i] == "none" || x[i] - y[i] > tolerance || y[i] - x[i] > tolerance) fail = 1
     }
+    if (x[9] != "unclocked" || x[11] != "unconstrained" || y[9] != "unclocked" || y[11] != "unconstrained") {
+      printf "%s CANNOT RUN (no untimed counts)", line; exit
+    }
+    untimed = x[10] + x[12] + y[10] + y[12]
+    if (untimed) fail = 1
+    line = line sprintf(" %10s %10s ", x[10] + x[12], y[10] + y[12])
     printf "%s %s", line, fail ? "FAIL" : "PASS"
     if (warnings > 0) printf " (%d warnings)", warnings
+    if (untimed) printf " (untimed: unclocked %d/%d, unconstrained %d/%d)", x[10], y[10], x[12], y[12]
   }')
   printf "%-32s%s\n" "$level $mode $corner" "$verdict"
-  [[ $verdict == *FAIL* ]] && [ $worst -lt 1 ] && worst=1
+  if [[ $verdict == *"CANNOT RUN"* ]]; then
+    worst=2
+  elif [[ $verdict == *FAIL* ]] && [ $worst -lt 1 ]; then
+    worst=1
+  fi
 done
 exit $worst

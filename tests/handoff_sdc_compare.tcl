@@ -47,4 +47,42 @@ foreach {label side} {port_setup max port_hold min} {
     if {[llength $both]} { set both [format %.4f [tcl::mathfunc::min {*}$both]] } else { set both none }
     append line " $label $both"
 }
+
+# UNTIMED
+# check_setup lists registers without a clock and endpoints without a check.
+# A line of its report that is not understood stops the session.
+sta::redirect_string_begin
+set clean [check_setup -verbose -no_clock -unconstrained_endpoints]
+set setup_report [sta::redirect_string_end]
+set counts [dict create unclocked 0 unconstrained 0]
+set listed [dict create unclocked 0 unconstrained 0]
+set kind ""
+foreach report_line [split [string trimright $setup_report \n] \n] {
+    if {[regexp {^Warning: There (?:is|are) (\d+) (unclocked) register/latch pins?\.$} $report_line -> count kind]
+        || [regexp {^Warning: There (?:is|are) (\d+) (unconstrained) endpoints?\.$} $report_line -> count kind]} {
+        dict set counts $kind $count
+    } elseif {$kind ne "" && [regexp {^  \S+$} $report_line]} {
+        dict incr listed $kind
+    } else {
+        error "check_setup report not understood: '$report_line'"
+    }
+}
+if {$listed ne $counts || $clean != ($listed eq {unclocked 0 unconstrained 0})} {
+    error "check_setup report not understood: counts $counts, listed $listed, returned $clean"
+}
+
+# This OpenSTA takes a register as clocked when any edge of its clock reaches
+# it. A clock gate whose SE or ENA is held at 1 passes only the falling edge,
+# so every register is also asked for an arrival on its own active edge.
+foreach {edge property} {rise arrival_max_rise fall arrival_max_fall} {
+    foreach pin [all_registers -${edge}_clock [all_clocks] -clock_pins] {
+        set arrival [get_property $pin $property]
+        if {$arrival eq "-INF"} {
+            dict incr counts unclocked
+        } elseif {![string is double -strict $arrival]} {
+            error "clock arrival at [get_full_name $pin] not understood: '$arrival'"
+        }
+    }
+}
+append line " unclocked [dict get $counts unclocked] unconstrained [dict get $counts unconstrained]"
 puts $line
