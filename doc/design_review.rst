@@ -57,9 +57,10 @@ pass over the plan and the requirements alone, in which nothing was run.
        gates, so the flow left gated registers unclocked in shift and
        repaired no shift hold.
      - serious
-     - The flow's shift constraints leave ``scan_en`` free. Sign-off holds
-       it at 1. Chains never mix clock domains or end on a synchronizer's
-       first stage.
+     - The flow's shift constraints leave ``scan_en`` free. The ``shift``
+       SDCs hold it at 1 at the scan flops' SE pins, not at the port, so
+       flat timing and plain sta also time the gated registers. Chains
+       never mix clock domains or end on a synchronizer's first stage.
      - Scan shift simulation through all 20 chains on the final layouts, which the tree stage stitches again along the clock tree. Sign-off timing in ``shift`` passes at both levels (release_1_2: top setup +1,088.8 ps, hold +9.7 ps).
    * - R6
      - A register bank whose clock gate is closed (merge stalled on AWREADY)

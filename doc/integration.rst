@@ -31,11 +31,12 @@ APB and interrupt   ``p*``, ``irq``                   pclk    4 ns         2.5 n
 scan, core chains   ``scan_in``, ``scan_out`` [0:2],  clk     0.625 ns     2.5 ns
                     [4:19]
 scan, APB chain     ``scan_in[3]``, ``scan_out[3]``   pclk    5 ns         2.5 ns
-scan enable         ``scan_en``                       none    held at 0    held at 1
+scan enable         ``scan_en``                       clk     held at 0    2.5 ns
 =================== ================================= ======= ============ ============
 
 Each budget applies in and out. The write-port budget includes the B
-responses. Shift runs every clock at 10 ns. The scan ports are not shifted in
+responses. In shift, ``scan_en`` is held at 1 at every scan flop and timed
+as data into the clock gates of both domains. Shift runs every clock at 10 ns. The scan ports are not shifted in
 functional mode, but they stay wired, so they keep half their domain's
 period there.
 
@@ -347,9 +348,12 @@ installation, and the chain trace on a partition with a lost scan input.
   each to give the sign-off file's worst setup and hold slack within 0.05 ps.
   Sign-off itself times in OpenROAD on the layout database and, with its own
   copy of the kit's clock gate view, can choose another register of nearly
-  the same arrival. Plain sta passes no clock through a kit clock gate held
-  open by its test enable, so in shift mode the chip's own timing of the
-  gated registers must allow for it.
+  the same arrival. Plain sta passes no rising edge through a kit clock
+  gate whose test enable is held at 1, so the shift SDCs hold the scan
+  enable at the scan flops' SE pins and time it from the port into the
+  clock gates. Plain sta then times every register in shift, and
+  ``make handoff`` requires each generated SDC to leave no register without
+  a clock and no endpoint unconstrained.
 * The SRAM macros' cells in both GDS files are empty, because the kit has no
   layout for them.
 * The release package was made by ``make signoff`` in release_1_2, at

@@ -190,7 +190,9 @@ and no chain ends on a synchronizer's first stage.
 The flow's own shift constraints leave ``scan_en`` free. OpenSTA passes no
 edge through an ICG whose SE is held at 1, so with ``scan_en`` held the flow
 would leave gated registers unclocked in shift and repair no shift hold. The
-sign-off ``shift`` mode holds it at 1.
+``shift`` SDCs hold it at 1 at the scan flops' SE pins rather than at the
+port, so the clock gates stay open to the timer and every scan link is timed
+in sign-off, flat timing and plain sta alike.
 
 The only clock crossings are at the top between ``apb_bridge`` and ``csr``:
 two-stage synchronizers on the request, the acknowledge, the core-reset status

@@ -265,3 +265,9 @@ hardened sub-blocks.
   each domain that catches it, and cut the launches between domains. Timed
   from ``clk`` into the ``pclk`` registers, the scan enable set the top's
   stage margins after global route in release_1_2.
+* A shift SDC must hold the scan enable at the scan flops' SE pins, not at
+  its port. Held at the port, it reaches each kit clock gate's test input,
+  OpenSTA then passes no rising edge through the gate, and every register
+  behind it is left without a clock. ``check_setup -no_clock`` misses
+  them, because the falling edge still gets through, so flat timing also
+  asks each register for an arrival on its own active edge.
