@@ -111,4 +111,6 @@ release_1_2       see record   flat timing passes, top hold buffers 1,836 (7.9%)
 release_1_3_rc1   fail         partition port buffer check, top global route overflow
 top_correlate_02  attempt      channel 2's detours and the scan enable budget; trials
                                T14 to T18 at global route
+release_1_3       incomplete   empty beats dropped, channel order, shift SDCs; top route
+                               left one marker, resumed, not signed off
 ================= ============ ==========================================================

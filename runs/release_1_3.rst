@@ -1,0 +1,144 @@
+release_1_3: the empty-beat, pin-order and shift-timing repairs, built from an empty build folder
+================================================================================================
+
+A fresh clone with an empty build folder built the partition at commit
+``c3a786f`` (``make part-final part-views``, 61 min, with scratch top
+trials beside it). The partition's inputs are the same in every later
+commit, so its stages stand for the final commit's. The top was then built
+from the same folder at ``3b0d3d2``'s content (``make top-final
+top-views``). It carries three repairs:
+
+* the stream port drops a beat with neither a present element nor TLAST at
+  its port register, once its format errors are counted (``69f0fab``);
+* channel 2's write-port pins start 1 um east of channel 1's last pin
+  (``b1e132b``);
+* the shift SDCs hold the scan flops' SE pins at 1 in place of the
+  ``scan_en`` port (``da4774e``, read only by the checks after layout).
+
+The build did not reach sign-off in this session. The top's detailed
+route ended with one marker, and the route was resumed twice from its
+failed database with new marker steps. This record gives the state at
+each stage.
+
+Empty beats
+-----------
+
+A beat with no kept byte went into the beat buffer like any other, so it
+counted in ``STATUS.busy`` and ``STATUS.queued`` while it was held, set
+``IRQ_STATUS.idle`` when it left, and let the crossbar close a batch whose
+size had been lowered under the open count. The port register now takes
+such a beat only to count its format errors, never writes it into the
+buffer, and releases its slot the next cycle. The reference model ignores
+it in the same way.
+
+The bench run ``empty_beats`` sends one to four empty beats, and one whose
+only lane is partly kept, into an idle engine with only the idle interrupt
+enabled, then checks a 20-element batch under a size lowered to 10:
+
+========================== ============================== ==========================
+case                       RTL before ``69f0fab``         after
+========================== ============================== ==========================
+one to four empty beats    irq high 279 of 503 edges,     irq low, IRQ_STATUS 0
+                           IRQ_STATUS 0x4
+partly kept lane alone     IRQ_STATUS 0x6                 IRQ_STATUS 0x2, one more
+                                                          format error
+empty beat under a lowered BATCHES 1 at once              BATCHES unchanged until
+size                                                      the next element
+========================== ============================== ==========================
+
+The whole bench passes with the run added (13 runs), and so do the
+collision bench and the 36 port faults. The ``format`` run's queue-full
+phase had pushed 160 beats through ``push_beat`` while the engine, with
+port 0 stalled, takes only 141 to 155 of them by seed; it stalled on 6 of
+40 seeds with the RTL before the change and on seed 6 after it, and now
+queues the beats at once. Sign-off's own bench list keeps 12 runs, the
+most its design check allows.
+
+Write port pins
+---------------
+
+The old floorplan spread channel 2's 612 pins over 77 um under
+``u_part2``'s pins, bounded only by ``u_part1``'s outline, so 198 of them
+lay west of channel 1's last pin. The new top floorplan check reads every
+write-port pin from the floorplan database::
+
+    write_port_0 pins 612 x_um 57.645 101.637
+    write_port_1 pins 612 x_um 130.653 174.645
+    write_port_2 pins 612 x_um 149.968 227.152
+    write_port_3 pins 612 x_um 291.897 335.889
+    FAIL order: 198 pins of write port 2 lie west of write port 1's last pin at 174.645 um, the first at 149.968 um
+
+With the change, channel 2 runs from 175.696 to 252.240 um and the check
+passes. It also fails on a planted channel 2 pin west of channel 1, and it
+runs before the top's grid in every build.
+
+Shift timing
+------------
+
+Plain sta on the routed partition in shift mode, and flat timing on this
+build's top before its ECO (``5_4_route_failed.odb`` and its extraction):
+
+========================== ================ ================ ================ ================
+figure                     partition, old   partition, new   flat, old        flat, new
+========================== ================ ================ ================ ================
+scan links timed           640 of 4,437     4,437 of 4,437   2,800 of 22,898  22,898 of 22,898
+registers without a clock  3,796            0                not counted      0
+worst setup, SS            +3,618.3 ps      +3,201.9 ps      +1,084.3 ps      +1,084.3 ps
+worst hold, FF             +13.2 ps         +13.0 ps         +13.2 ps         -2.6 ps
+worst scan link hold, FF   +14.3 ps         +13.2 ps         +14.3 ps         +2.1 ps
+========================== ================ ================ ================ ================
+
+The -2.6 ps of hold is ``u_link2.g_stage[0].skid_data[24]_reg/D``, the
+same miss that func mode shows on this database before the ECO. With the
+scan enable held at its port (the planted case), flat timing reports
+20,094 registers without a clock and 33,709 unconstrained endpoints and
+fails. Sign-off's timing group on the routed partition passes with both
+SDCs, and the new one adds the 66 clock gates' test inputs as endpoints.
+
+Top layout
+----------
+
+================ ============ ========================= ==========================
+stage            time         setup, SS                 hold, FF
+================ ============ ========================= ==========================
+placement        4 min 8 s    +90.2 ps                  -15.0 ps (before repair)
+tree stage       5 min 10 s   +13.9 ps (``m3_axi_       -15.9 ps (``m3_axi_wready``
+                              awready`` into            into ``u_part3``)
+                              ``u_part3``)
+global route     5 min 4 s    +0.8 ps (``m1_axi_        -2.1 ps (``m3_axi_wready``)
+                              awready`` into
+                              ``u_part1``), 0 overflow
+================ ============ ========================= ==========================
+
+The top's own logic synthesized to 17,460 cells (17,465 in release_1_2).
+Its tree stage first stopped with EST-0104 (inconsistent parasitics
+state) when a port register took a clock buffer of its own after others
+had been moved to nearby clock nets (``write_data[10]`` of the beat
+buffer's lane 0). Each such insertion now estimates the parasitics again
+first (``3b0d3d2``).
+
+Detailed route took 1 h 37 min to its 64th iteration at twelve threads.
+Its markers by iteration were 11,166, 2,769, 2,606, 228, 31, 18, 18, 4
+and 3, then 1 from the 21st on (release_1_2: 12,815, 2,800, 2,592, 163,
+28, 16, 15, then 0). The last marker is an M3 spacing between the scan
+enable net ``net392`` and VSS at (113.29, 169.58) um, where the grid's
+column at x 113.2 um meets a row rail, beside the scan enable pin of
+``u_link2.g_stage[0].skid_data[38]_reg``. Two reroutes of ``net392``
+left it in place, and the stage failed.
+
+The stage now moves the cells of a surviving marker's nets that lie within
+1 um of it by 0.6 um, away from the marker, and routes their nets again
+(``08f74f8``). A first resumed route moved three cells and stopped on a pin
+without an access point (DRT-1231) on another scan enable net; the route
+now retries such a net as the ECO stage does (``6c1b149``).
+
+Not run
+-------
+
+The top's ECO, finish, views and the whole of ``make -k signoff``: sign-off
+at both levels with the final SDCs, flat timing on a finished top, the
+layout, scan, reset, correlation and hand-off checks, and the release runs.
+The partition's sign-off ran once, on the old shift SDC, and passed every
+check but ``record``, whose figures are release_1_2's (setup +27.4 ps at
+SS, hold +13.0 ps at FF, 15,347 placed cells). Power and drop figures rest
+on the SRAM macros' typical-only views and are estimates.

@@ -10,9 +10,11 @@ the hardened partition `scx_part` under the top `scx_top`, with 24 SRAM macros.
 
 ![Routed scx_top of release_1_2: the four partitions and the four beat buffer macros outlined](runs/scx_top_layout.png)
 
-The RTL is frozen at commit `840860a`. One change was made after freeze, at
-`4031d76`, because the macro collision bench failed: the counters write
-whole words and their bypass matches on the word (review row V1). The
+The RTL is frozen at commit `840860a`. Two changes were made after freeze.
+At `4031d76` the counters write whole words and their bypass matches on
+the word, because the macro collision bench failed (review row V1). At
+`69f0fab` the stream port drops a beat with neither a present element nor
+TLAST, because such a beat raised `STATUS.busy` and could close a batch. The
 frozen partition rectangle is 107.136 x 92.880 um (core 102.816 x 88.560 um
 at 53.2% starting utilization). The top's outline is an L in a 366.768 x 203.760 um box, with
 the notch from (238.356, 112.068) um to the north-east corner, and a die area
@@ -64,16 +66,24 @@ collision bench, the top's views written through both netlists and checked
 against flat timing, hand-off SDCs that stand without the sign-off
 installation, the scan enable's budget against `pclk` in the top's flow
 SDC, the partition's frozen core, balanced chains and scan input buffers,
-the plan's size by unit and the partition's layout picture. No build has
-yet signed them off. The first build from an empty build folder
-(release_1_3_rc1) stopped at the partition's port buffer check, since
-fixed and passed in a partition build of its own, and at the top's global
-route, which overflowed by 40 edges where channel 2's wires run round
-`u_part1` (top_correlate_02). Channel 2's output buffers now stand at their
-ports' x, and global route keeps 0.15 of the tracks in place of 0.20. On
-that netlist global route then ended with no overflow and met timing (T20
-of top_correlate_02), but no detailed route of it has finished. Until a
-release is built, the figures below are release 1.2's.
+the plan's size by unit and the partition's layout picture. Three repairs
+follow them:
+
+- The stream port drops a beat that holds neither a present element nor
+  TLAST once its format errors are counted, so such a beat never raises
+  `STATUS.busy` or `STATUS.queued`, sets the idle interrupt or closes a
+  batch (RTL change after freeze at `69f0fab`, bench run `empty_beats`).
+- Channel 2's write-port pins start 1 um east of channel 1's last pin, so
+  the four write ports keep channel order along the south edge. The top's
+  floorplan check holds that order before the grid is built.
+- The shift SDCs hold the scan flops' enables at 1 in place of the
+  `scan_en` port, so flat timing and plain sta keep the clock through the
+  clock gates, and flat timing and the hand-off SDC comparison fail on a
+  register without a clock or an unconstrained endpoint.
+
+No build has signed these off. The first build from an empty build folder
+with all of them (release_1_3) is recorded with its state in its run
+record. Until a release is built, the figures below are release 1.2's.
 
 ## Documents
 
@@ -140,7 +150,7 @@ beside it ran the machine out of memory (top_cts_04).
 | top hold buffers | well under a tenth of the top's cells | 1,836 of 23,345 cells (7.9%, 187.1 um2), from 2,492 in release_1_1, 2,070 in release_1_0 and 5,400 in top_route_02 | release_1_2 |
 | SLVT share | at most 32% of cells | 0.4% partition, 0.1% top | release_1_2 |
 | listed cells and clock cells | none off the lists | 0 failures at both levels | release_1_2 |
-| flat timing across the levels | at least 0 | func: setup at SS +14.0 ps (crossing, `scan_in[19]` into `u_part3`), hold at FF +4.0 ps (top, `s_axis_tdata[4]`); shift: setup +1,088.8 ps, hold +13.5 ps | release_1_2, `tests/flat_timing.sh` |
+| flat timing across the levels | at least 0 | func: setup at SS +14.0 ps (crossing, `scan_in[19]` into `u_part3`), hold at FF +4.0 ps (top, `s_axis_tdata[4]`); shift: setup +1,088.8 ps, hold +13.5 ps, with every register behind a clock gate untimed (no figure yet with them timed) | release_1_2, `tests/flat_timing.sh` |
 | scan shift, final layouts | every chain | 20 top chains (3,452 shifts) and 4 partition chains, no mismatch | release_1_2 |
 | reset check | catches planted lost resets | 81 of 100 (72 before) | reset_check_01 |
 | coverage, lines / branches | 90% / 90% | top 99.6% / 98.3%, partition 100% / 98.3% | bench closure runs |
