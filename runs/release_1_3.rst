@@ -89,7 +89,9 @@ worst scan link hold, FF   +14.3 ps         +13.2 ps         +14.3 ps         +2
 ========================== ================ ================ ================ ================
 
 The -2.6 ps of hold is ``u_link2.g_stage[0].skid_data[24]_reg/D``, the
-same miss that func mode shows on this database before the ECO. With the
+same miss that func mode shows on this database before the ECO. Func mode
+there reads -28.5 ps of setup at SS and -2.6 ps of hold at FF, which the
+ECO stage is there to repair, so neither is a final figure. With the
 scan enable held at its port (the planted case), flat timing reports
 20,094 registers without a clock and 33,709 unconstrained endpoints and
 fails. Sign-off's timing group on the routed partition passes with both

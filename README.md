@@ -192,6 +192,13 @@ beside it ran the machine out of memory (top_cts_04).
   setup (T9 of top_cts_04), so it stays.
 - Release 1.2 built the top again on release 1.1's build folder; the last
   build of both levels from an empty build folder is release 1.1.
+- The repairs since release 1.2 are not signed off. In release_1_3 the
+  top's detailed route left one M3 spacing marker between a scan enable net
+  and a grid column's via stack through 64 iterations and two reroutes.
+  The stage now moves the cells beside such a marker and routes their nets
+  again, and its resumed route had not finished when the build stopped.
+  Flat timing on that database before the ECO read -28.5 ps of setup and
+  -2.6 ps of hold in func, which the ECO stage is there to repair.
 
 Known weaknesses:
 
@@ -202,6 +209,11 @@ Known weaknesses:
   to confirm it.
 - Mutant survivors that change no port behaviour allowed by the specification
   are listed in the bench closure record.
+- The bench checks AWVALID, WVALID and BREADY low from the 9th `clk` edge
+  into a core reset and BREADY high from the 16th edge after it, later than
+  the 7th edge that the interface specification gives.
+- Sign-off's bench list holds 12 runs, the most its design check allows,
+  so the `empty_beats` run is only in the project's bench.
 - The beat buffer macros' write clocks lead their read clocks by about
   46 ps at SS and 27 ps at FF (release_1_2), and no macro view has an arc
   between a read and a write of one word on one edge. The bench's row check
