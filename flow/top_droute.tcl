@@ -56,83 +56,6 @@ proc marker_nets {} {
     return $nets
 }
 
-# A marker that outlives the first route can sit at a pin that the router
-# cannot leave past a grid column's via stack (an M3 spacing marker to VSS
-# beside a scan enable pin stayed through 64 iterations and a reroute,
-# release_1_3). Each cell of a marker net within 1 um of its marker is moved
-# 0.6 um away from it, a column's width, and the fill, the changed nets'
-# guides and their wires are laid again.
-proc move_marker_cells {nets} {
-    global out block micron fill_cells
-    set fd [open $out/reports/route_drc.rpt]
-    set markers [read $fd]
-    close $fd
-    set moves {}
-    foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $markers] {
-        set x [expr {($x0 + $x1) / 2 * $micron}]
-        set y [expr {($y0 + $y1) / 2 * $micron}]
-        foreach net [dict values $nets] {
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
-                set box [$inst getBBox]
-                if {[$box xMin] > $x + $micron || [$box xMax] < $x - $micron || [$box yMin] > $y + $micron || [$box yMax] < $y - $micron} continue
-                set step [expr {[$box xMin] + [$box xMax] > 2 * $x ? 0.6 : -0.6}]
-                dict set moves [$inst getName] [list $inst $step]
-            }
-        }
-    }
-    if {![dict size $moves]} { return 0 }
-
-    remove_fillers
-    with_blocks_as_cells { global_route -start_incremental }
-    set site [[lindex [$block getRows] 0] getSite]
-    set pitch [$site getWidth]
-    set changed {}
-    dict for {name move} $moves {
-        lassign $move inst step
-        lassign [$inst getLocation] x y
-        $inst setLocation [expr {$x + $pitch * round($step * $micron / $pitch)}] $y
-        puts "route: moved $name by $step um"
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set changed [$net getName] $net }
-        }
-    }
-    detailed_placement
-    dict for {name net} $changed {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    route_globally -end_incremental -allow_congestion -congestion_report_file $out/reports/route_congestion.rpt
-    filler_placement $fill_cells
-    global_connect
-    check_placement
-    return [dict size $moves]
-}
-
-# As in the ECO stage, a route after the moves can stop on a pin without an
-# access point (DRT-1231) on a net that was not touched. That net loses its
-# wires too, and the route runs again, twice at most.
-proc route_again {} {
-    global out block
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch { detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter 64 -verbose 1 } message]
-        set log [utl::teeStringEnd]
-        if {!$failed} return
-        set blocked {}
-        foreach {- pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log] {
-            set iterm [$block findITerm $pin]
-            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { dict set blocked [[$iterm getNet] getName] [$iterm getNet] }
-        }
-        if {$attempt > 2 || ![dict size $blocked]} { error $message }
-        puts "route: attempt $attempt stopped on [join [dict keys $blocked] { }], routed again"
-        foreach net [dict values $blocked] {
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        }
-    }
-}
-
 if {$resume} {
     set fd [open $out/reports/route_drc.rpt]
     set violations [regexp -all -line {^violation type:} [read $fd]]
@@ -153,8 +76,7 @@ for {set pass 1} {$pass <= 2 && $violations} {incr pass} {
     foreach net [dict values $nets] {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    move_marker_cells $nets
-    route_again
+    detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
     set violations [drt::detailed_route_num_drvs]
 }
 check_antennas -report_file $out/reports/route_antennas.txt
