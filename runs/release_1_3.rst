@@ -16,9 +16,8 @@ top-views``). It carries three repairs:
   ``scan_en`` port (``da4774e``, read only by the checks after layout).
 
 The build did not reach sign-off in this session. The top's detailed
-route ended with one marker, and the route was resumed twice from its
-failed database with new marker steps. This record gives the state at
-each stage.
+route ended with one marker, and a marker step tried on its failed
+database made it worse. This record gives the state at each stage.
 
 Empty beats
 -----------
@@ -128,11 +127,19 @@ column at x 113.2 um meets a row rail, beside the scan enable pin of
 ``u_link2.g_stage[0].skid_data[38]_reg``. Two reroutes of ``net392``
 left it in place, and the stage failed.
 
-The stage now moves the cells of a surviving marker's nets that lie within
-1 um of it by 0.6 um, away from the marker, and routes their nets again
-(``08f74f8``). A first resumed route moved three cells and stopped on a pin
-without an access point (DRT-1231) on another scan enable net; the route
-now retries such a net as the ECO stage does (``6c1b149``).
+A marker step was tried on the failed database with the stage's resume
+mode (``DROUTE_RESUME``): the cells of a surviving marker's nets within
+1 um of the marker moved 0.6 um away from it, their nets were routed again,
+and a net whose pin had no access point (DRT-1231) was destroyed and
+routed again. The first resumed route moved three cells and stopped on
+DRT-1231, and the second needed two such retries. Its route then ended
+with 50 markers after 64 iterations around ``u_link2``'s skid registers,
+and its second pass moved 57 more cells. The run was stopped there and the
+step withdrawn (``7546829``), so the stage is as it was.
+
+The marker lies at a grid column's via stack on a row rail, next to one
+register's scan enable pin. Keeping such pins clear of the columns at
+placement, or an ECO on that one register, was not tried.
 
 Not run
 -------

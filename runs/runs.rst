@@ -112,5 +112,5 @@ release_1_3_rc1   fail         partition port buffer check, top global route ove
 top_correlate_02  attempt      channel 2's detours and the scan enable budget; trials
                                T14 to T18 at global route
 release_1_3       incomplete   empty beats dropped, channel order, shift SDCs; top route
-                               left one marker, resumed, not signed off
+                               left one marker, not signed off
 ================= ============ ==========================================================

@@ -195,8 +195,8 @@ beside it ran the machine out of memory (top_cts_04).
 - The repairs since release 1.2 are not signed off. In release_1_3 the
   top's detailed route left one M3 spacing marker between a scan enable net
   and a grid column's via stack through 64 iterations and two reroutes.
-  The stage now moves the cells beside such a marker and routes their nets
-  again, and its resumed route had not finished when the build stopped.
+  Moving the cells beside the marker and routing their nets again left 50
+  markers, so that step was withdrawn.
   Flat timing on that database before the ECO read -28.5 ps of setup and
   -2.6 ps of hold in func, which the ECO stage is there to repair.
 
