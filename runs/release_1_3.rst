@@ -138,8 +138,13 @@ and its second pass moved 57 more cells. The run was stopped there and the
 step withdrawn (``7546829``), so the stage is as it was.
 
 The marker lies at a grid column's via stack on a row rail, next to one
-register's scan enable pin. Keeping such pins clear of the columns at
-placement, or an ECO on that one register, was not tried.
+register's scan enable pin. A last trial, a script outside the flow,
+mirrored that register in place on the failed database and routed its five
+nets again. It stopped on DRT-1231 at
+``u_link3.g_stage[0].output_data[47]_reg/SE``, the same pin as the first
+resumed route, so any route started again from the saved database meets
+that pin first, moved cells or not. Keeping scan enable pins clear of the
+columns at placement was not tried.
 
 Not run
 -------
