@@ -73,10 +73,16 @@ set violations [route_detailed]
 # legal way out: in release_1_3 one M3 spacing marker between scan enable
 # net392 and VSS stayed through 64 iterations and two routes of net392
 # alone. It lay where the VSS column's via stack meets the row rail, over
-# the SE pin of u_link2.g_stage[0].skid_data[38]_reg. So the cell whose pin
-# lies at the marker moves to the nearest free sites at which that pin keeps
-# clear of every M7 column, and the nets of the marker and of the moved
-# cells lose their wires and are routed again, twice at most.
+# the SE pin of u_link2.g_stage[0].skid_data[38]_reg, and net392's driver,
+# fanout392/Y, lies under the same column. Inside a column every rail
+# carries a via stack up to M7, so a pin there has no M3 track out, and a
+# driver there pulls all its sinks' wires through the column: resumed, the
+# same stage left four markers by fanout403, whose output also lies under a
+# VSS column, and moving the sinks beside the markers changed none of them.
+# So each cell with a pin of a marker's net under a column, at the marker
+# or, for the net's driver, within 3 um of it, moves to the nearest free
+# sites at which that pin keeps 0.2 um clear of every M7 column, and the nets of the markers and of the moved cells
+# lose their wires and are routed again, twice at most.
 proc markers {} {
     global out
     set fd [open $out/reports/route_drc.rpt]
@@ -100,12 +106,23 @@ proc movable {inst} {
 }
 
 # Returns {nets cells}: the signal and clock nets that the markers name, and
-# for each cell to move the pin that lies within 0.3 um of a marker.
+# for each cell to move its pin that lies under a column, within 0.3 um of
+# a marker or, for the net's driver, within 3 um.
+proc under_column {box} {
+    global micron column_width
+    set clear [expr {round((0.2 + $column_width / 2) * $micron)}]
+    foreach c [column_centres] {
+        if {[$box xMax] > $c - $clear && [$box xMin] < $c + $clear} { return 1 }
+    }
+    return 0
+}
+
 proc marker_sources {} {
     global block micron
     set nets {}
     set cells {}
     set reach [expr {round(0.3 * $micron)}]
+    set far [expr {round(3.0 * $micron)}]
     foreach marker [markers] {
         lassign $marker sources box
         lassign [lmap v $box { expr {round($v * $micron)} }] x0 y0 x1 y1
@@ -125,8 +142,11 @@ proc marker_sources {} {
                 set inst [$iterm getInst]
                 if {![movable $inst]} continue
                 set pin [$iterm getBBox]
-                if {[$pin xMax] + $reach < $x0 || [$pin xMin] - $reach > $x1
-                    || [$pin yMax] + $reach < $y0 || [$pin yMin] - $reach > $y1} continue
+                if {[$pin xMax] + $far < $x0 || [$pin xMin] - $far > $x1
+                    || [$pin yMax] + $far < $y0 || [$pin yMin] - $far > $y1} continue
+                set near [expr {!([$pin xMax] + $reach < $x0 || [$pin xMin] - $reach > $x1
+                    || [$pin yMax] + $reach < $y0 || [$pin yMin] - $reach > $y1)}]
+                if {!($near || [$iterm isOutputSignal]) || ![under_column $pin]} continue
                 dict set cells [$inst getName] [list $inst $iterm]
             }
         }
@@ -233,9 +253,9 @@ proc move_off_columns {inst iterm} {
 for {set pass 1} {$pass <= 2 && $violations} {incr pass} {
     lassign [marker_sources] nets cells
     if {![dict size $nets] && ![dict size $cells]} break
-    # More than a handful of cells means a crowded area, not a pin on a via
-    # stack: those markers get their nets routed again, and no cell moves.
-    if {[dict size $cells] > 6} { set cells {} }
+    # More than a handful of cells means a crowded area, not pins on via
+    # stacks: those markers get their nets routed again, and no cell moves.
+    if {[dict size $cells] > 10} { set cells {} }
     puts "route: pass $pass for $violations markers reroutes [join [dict keys $nets] { }] and moves [dict size $cells] cells"
     # As in the ECO stage, the tree's trunk nets lose their double-spacing
     # rule first: a second route held their laid wires to it and stalled at
