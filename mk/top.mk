@@ -129,13 +129,37 @@ $(TOP_DIR)/5_3_grt.odb: $(TOP_DIR)/stamps/groute
 
 # DETAILED ROUTE
 # The stage refuses to start on global-route overflow or a setup miss.
+# When it ends with router markers, and only then, it runs again in its
+# resume mode, twice at most: a new session routes the failed database
+# once more before it repairs anything. In release_1_3 a resumed route
+# cleared the marker that 64 iterations and two reroutes in the first
+# session had left, and a second resumed route read none of the four
+# markers that the first one's own reroutes had left.
 top-droute: $(TOP_DIR)/5_4_route.odb
 
 $(TOP_DIR)/stamps/droute: FORCE | $(TOP_DIR)/5_3_grt.odb
 	$(call stamp,flow/top_droute.tcl flow/top_report.tcl flow/report.tcl $(TOP_SDC) $(TOP_COMMON) $(TOP_DIR)/5_3_grt.odb)
 
+DROUTE_RUN = $(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) flow/top_droute.tcl
+
 $(TOP_DIR)/5_4_route.odb: $(TOP_DIR)/stamps/droute
-	$(call top_stage,detail_route,THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) flow/top_droute.tcl)
+	@mkdir -p $(TOP_DIR)/logs
+	@rm -f $(TOP_DIR)/5_4_route_failed.odb $(TOP_DIR)/reports/route.txt
+	@echo "detail_route: $(TOP)"
+	@start=$$(date +%s); \
+	if ! $(DROUTE_RUN) > $(TOP_DIR)/logs/detail_route.log 2>&1; then \
+		tail -n 30 $(TOP_DIR)/logs/detail_route.log; \
+		for resume in 1 2; do \
+			grep -q '^router_violations [1-9]' $(TOP_DIR)/reports/route.txt 2>/dev/null && \
+				[ -f $(TOP_DIR)/5_4_route_failed.odb ] || exit 1; \
+			echo "detail_route: resume $$resume on $$(sed -n 's/^router_violations //p' $(TOP_DIR)/reports/route.txt) markers"; \
+			if DROUTE_RESUME=1 $(DROUTE_RUN) > $(TOP_DIR)/logs/detail_route_resume$$resume.log 2>&1; then break; fi; \
+			tail -n 30 $(TOP_DIR)/logs/detail_route_resume$$resume.log; \
+			[ $$resume -lt 2 ] || exit 1; \
+		done; \
+	fi; \
+	echo "$$(( $$(date +%s) - start ))" > $(TOP_DIR)/logs/detail_route.seconds; \
+	echo "detail_route: done in $$(cat $(TOP_DIR)/logs/detail_route.seconds) s"
 	@cat $(TOP_DIR)/reports/route.txt
 
 # ECO
