@@ -271,3 +271,31 @@ hardened sub-blocks.
   behind it is left without a clock. ``check_setup -no_clock`` misses
   them, because the falling edge still gets through, so flat timing also
   asks each register for an arrival on its own active edge.
+
+Detailed routing under the grid columns
+---------------------------------------
+
+The top's M7 columns take the row rails up through a via stack at every
+rail they cross, so under a column no M3 track passes a rail of the
+column's net. These were met in the top's detailed route of release_1_3
+and hold for any block on this grid.
+
+* A pin under a column leaves only by M2. A high-fanout driver there pulls
+  every sink's wire through the column: both markers that survived the
+  router's own iterations lay by scan enable buffers whose outputs lie
+  under a VSS column (``fanout392``, ``fanout403``).
+* A route started again on a routed database, in a new session, can stop
+  on DRT-1231 (a pin without an access point) at pins under a column on
+  nets that nothing touched. The stage destroys those nets' wires and
+  routes again, twice at most, as the ECO stage does.
+* A marker left by a second route in the same session did not move when
+  the cells beside it moved: four markers kept the same boxes through two
+  passes. The same database, routed in a new session, read none of them.
+  The make rule therefore runs a stage that ends with markers again in
+  its resume mode, twice at most, and the stage routes the database once
+  before its marker step reads anything.
+* The marker step moves the cells of a marker's nets whose pins lie under
+  a column, at the marker or, for the net's driver, within 3 um of it, to
+  the nearest free sites at which the pin keeps 0.2 um clear of every
+  column. In release_1_3 it first moved only sinks, which changed nothing,
+  and its driver rule has not yet run on a marker.
