@@ -1,5 +1,5 @@
 source flow/top_common.tcl
-read_db $out/5_5_eco.odb
+read_db $out/5_6_eco_flat.odb
 restrict_cells
 set_wire_estimates
 set ::clock_tree_built 1

@@ -37,7 +37,7 @@ define top_stage
 	echo "$(1): done in $$(cat $(TOP_DIR)/logs/$(1).seconds) s"
 endef
 
-.PHONY: top-synth top-scan top-floorplan top-pdn top-place top-cts top-groute top-droute top-eco top-final top-picture
+.PHONY: top-synth top-scan top-floorplan top-pdn top-place top-cts top-groute top-droute top-eco top-eco-flat top-final top-picture
 
 # SYNTHESIS
 # The partition is a black box from its slow view, and the top's own logic is
@@ -189,14 +189,30 @@ $(TOP_DIR)/5_5_eco.odb: $(TOP_DIR)/stamps/eco
 	echo "eco: done in $$(cat $(TOP_DIR)/logs/eco.seconds) s"
 	@cat $(TOP_DIR)/reports/eco.txt
 
+# FLAT MARGIN ECO
+# One more ECO round, in which the flow SDC gives the paths that the
+# partition's views read better than flat timing their margin. It starts
+# from the ECO's result and is the finish stage's input.
+top-eco-flat: $(TOP_DIR)/5_6_eco_flat.odb
+
+$(TOP_DIR)/stamps/eco_flat: FORCE | $(TOP_DIR)/5_5_eco.odb
+	$(call stamp,flow/eco.tcl flow/report.tcl flow/top_flat_common.tcl constraints/scx_top_flat_eco.sdc $(TOP_SDC) $(TOP_COMMON) \
+		$(TOP_DIR)/5_5_eco.odb $(TOP_DIR)/5_5_eco.spef)
+
+$(TOP_DIR)/5_6_eco_flat.odb: $(TOP_DIR)/stamps/eco_flat
+	$(call top_stage,eco_flat,THREADS=$(TOP_ROUTE_THREADS) COMMON=top_flat_common ECO_REPAIR_DESIGN=1 ECO_ROUND=flat \
+		ECO_DB=$(TOP_DIR)/5_5_eco.odb ECO_SPEF=$(TOP_DIR)/5_5_eco.spef \
+		ECO_OUT=$(TOP_DIR)/5_6_eco_flat.odb ECO_OUT_SPEF=$(TOP_DIR)/5_6_eco_flat.spef $(OPENROAD) flow/eco.tcl)
+	@grep "^round flat" $(TOP_DIR)/reports/eco.txt
+
 # FINISH
 # Fill, final checks, the database, netlist, parasitics and the GDS with the
 # partitions' layouts merged in.
 top-final: $(TOP_DIR)/6_final.odb
 
-$(TOP_DIR)/stamps/final: FORCE | $(TOP_DIR)/5_5_eco.odb $(PART_DIR)/6_final.gds
+$(TOP_DIR)/stamps/final: FORCE | $(TOP_DIR)/5_6_eco_flat.odb $(PART_DIR)/6_final.gds
 	$(call stamp,flow/top_finish.tcl flow/stream_gds.py flow/top_report.tcl flow/report.tcl $(TOP_SDC) $(TOP_COMMON) \
-		$(TOP_DIR)/5_5_eco.odb $(PART_DIR)/6_final.gds)
+		$(TOP_DIR)/5_6_eco_flat.odb $(PART_DIR)/6_final.gds)
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/stamps/final
 	$(call top_stage,finish,$(OPENROAD) flow/top_finish.tcl)

@@ -1,5 +1,5 @@
 release_1_3: the empty-beat, pin-order and shift-timing repairs, built from an empty build folder
-================================================================================================
+=================================================================================================
 
 A fresh clone with an empty build folder built the partition at commit
 ``c3a786f`` (``make part-final part-views``, 61 min, with scratch top
@@ -122,29 +122,49 @@ Detailed route took 1 h 37 min to its 64th iteration at twelve threads.
 Its markers by iteration were 11,166, 2,769, 2,606, 228, 31, 18, 18, 4
 and 3, then 1 from the 21st on (release_1_2: 12,815, 2,800, 2,592, 163,
 28, 16, 15, then 0). The last marker is an M3 spacing between the scan
-enable net ``net392`` and VSS at (113.29, 169.58) um, where the grid's
-column at x 113.2 um meets a row rail, beside the scan enable pin of
-``u_link2.g_stage[0].skid_data[38]_reg``. Two reroutes of ``net392``
-left it in place, and the stage failed.
+enable net ``net392`` and VSS at (113.29, 169.58) um, where the VSS
+column at x 113.168 um meets a row rail, over the scan enable pin of
+``u_link2.g_stage[0].skid_data[38]_reg``. ``net392``'s driver,
+``fanout392``, has its output under the same column. Two reroutes of
+``net392`` in the same session left the marker in place, and the stage
+failed with its database kept as ``5_4_route_failed.odb`` (first session,
+at ``c3a786f``'s route script).
 
-A marker step was tried on the failed database with the stage's resume
-mode (``DROUTE_RESUME``): the cells of a surviving marker's nets within
-1 um of the marker moved 0.6 um away from it, their nets were routed again,
-and a net whose pin had no access point (DRT-1231) was destroyed and
-routed again. The first resumed route moved three cells and stopped on
-DRT-1231, and the second needed two such retries. Its route then ended
-with 50 markers after 64 iterations around ``u_link2``'s skid registers,
-and its second pass moved 57 more cells. The run was stopped there and the
-step withdrawn (``7546829``), so the stage is as it was.
+A marker step that moved the cells of a marker's nets 0.6 um was tried on
+that database in the stage's resume mode (``DROUTE_RESUME``) and withdrawn
+(``7546829``): it ended with 50 markers round ``u_link2``'s skid
+registers. A script outside the flow that mirrored the register in place
+stopped on DRT-1231 at ``u_link3.g_stage[0].output_data[47]_reg/SE``.
 
-The marker lies at a grid column's via stack on a row rail, next to one
-register's scan enable pin. A last trial, a script outside the flow,
-mirrored that register in place on the failed database and routed its five
-nets again. It stopped on DRT-1231 at
-``u_link3.g_stage[0].output_data[47]_reg/SE``, the same pin as the first
-resumed route, so any route started again from the saved database meets
-that pin first, moved cells or not. Keeping scan enable pins clear of the
-columns at placement was not tried.
+The route was then finished in two resumed sessions of the stage, each
+started by hand with ``DROUTE_RESUME=1 make build/scx_top/5_4_route.odb``:
+
+=================== =========== ================================================================
+session             commit      what happened
+=================== =========== ================================================================
+resume 1, 22 min    ``4e73df8``  The route of the failed database stopped twice on DRT-1231 at
+                                 scan enable pins under a column (``net391`` and ``net403``,
+                                 then ``net360``); with their wires destroyed it ran 64
+                                 iterations: 26, 8, 5, 5, then 4 markers. ``net392``'s marker
+                                 was gone; the four new ones lay by ``fanout403``, whose output
+                                 is under the VSS column at x 231.440 um. The marker step moved
+                                 four sinks of ``net403`` off the column, then three of them one
+                                 site more: both passes ended with the same four markers in the
+                                 same boxes, and the stage failed.
+resume 2, 8 min     ``9e4bad7``  The route of that database read 0 markers in its first
+                                 iteration (5 min 52 s) with no DRT-1231, so the marker step,
+                                 which now also moves a marker net's driver, did not run.
+=================== =========== ================================================================
+
+The routed top (``5_4_route.odb``) has 23,527 cells at 60.8% utilization,
+setup -6.1 ps at SS and hold -1.9 ps at FF before the ECO, 0 router
+markers and 0 antenna violations. Four ``net403`` sinks
+(``u_link3.g_stage[0].output_data[25,30,40,41]_reg``) stand 7 to 14 sites
+(0.38 to 0.76 um) from their placed sites. Since then the make
+rule runs a stage that ends with markers again in its resume mode, twice
+at most (``a17599d``); the stage's scripts and stamp are those of
+``9e4bad7``. A build from an empty build folder would route in one session
+and resume on markers, which this record has not run.
 
 Not run
 -------
