@@ -61,7 +61,7 @@ pass over the plan and the requirements alone, in which nothing was run.
        SDCs hold it at 1 at the scan flops' SE pins, not at the port, so
        flat timing and plain sta also time the gated registers. Chains
        never mix clock domains or end on a synchronizer's first stage.
-     - Scan shift simulation through all 20 chains on the final layouts, which the tree stage stitches again along the clock tree. Sign-off timing in ``shift`` passes at both levels (release_1_2: top setup +1,088.8 ps, hold +9.7 ps).
+     - Scan shift simulation through all 20 chains on the final layouts, which the tree stage stitches again along the clock tree. Sign-off timing in ``shift`` passes at both levels (release_1_3: top setup +1,084.3 ps, hold +10.6 ps), and so does flat timing, which times every scan link.
    * - R6
      - A register bank whose clock gate is closed (merge stalled on AWREADY)
        kept its contents through the synchronous reset, and pre-reset lines
@@ -100,7 +100,7 @@ pass over the plan and the requirements alone, in which nothing was run.
      - minor
      - The ``m_axi_`` ports get their own budget: at most 400 ps in the
        partition, BUFx4 or stronger drivers, about 185 ps for the top.
-     - Partition sign-off runs part_signoff_01 and part_signoff_03 hold the ``m_axi_`` budgets. Channel 2 routes on M7 over ``u_part1`` with no overflow (top_groute_01) and no router marker (top_route_01). With channel 2's input buffers at their ports, sign-off meets every write port (release_1_2, SIGNOFF PASS), and flat timing of the release top meets them with +14.4 ps setup at SS and +33.7 ps hold at FF (release_1_2). The earlier 12.7 ps miss came from the port's outside driver on the whole wire (top_signoff_01); the earlier flat figures annotated one copy only (top_flat_02).
+     - Partition sign-off runs part_signoff_01 and part_signoff_03 hold the ``m_axi_`` budgets. Channel 2 routes on M7 over ``u_part1`` with no overflow (top_groute_01) and no router marker (top_route_01). With channel 2's input buffers at their ports, sign-off meets every write port (release_1_3, SIGNOFF PASS), and flat timing of the release top meets them with +12.3 ps setup at SS and +23.6 ps hold at FF (release_1_3), after the top's flat-margin ECO round. Before that round flat timing missed setup by 0.1 ps behind ``m2_axi_wready`` in ``u_part2``. The earlier 12.7 ps miss came from the port's outside driver on the whole wire (top_signoff_01); the earlier flat figures annotated one copy only (top_flat_02).
    * - S1
      - A flush closed the batch in the crossbar, after the beat buffer, so
        it overtook up to 100 accepted beats. Those beats then waited in a
@@ -125,7 +125,7 @@ pass over the plan and the requirements alone, in which nothing was run.
      - serious
      - About 150 ps of the 585 ps is reserved for that latency, and the
        partition takes at most 250 ps on its ``m_axi_`` outputs.
-     - The partition's SDC takes 250 ps on its ``m_axi_`` outputs, held in runs part_signoff_01 and part_signoff_03. The top's tree of release_1_2 clocks the four partitions' registers 3 to 19 ps before the top's register mean at SS (routed, before the ECO), so the write ports launch early and use none of the 150 ps reserve. Flat timing of the release top meets setup on every write port with +14.4 ps at SS (release_1_2).
+     - The partition's SDC takes 250 ps on its ``m_axi_`` outputs, held in runs part_signoff_01 and part_signoff_03. The top's tree of release_1_2 clocks the four partitions' registers 3 to 19 ps before the top's register mean at SS (routed, before the ECO), so the write ports launch early and use none of the 150 ps reserve. Flat timing of the release top meets setup on every write port with +12.3 ps at SS (release_1_3).
    * - S4
      - A batch size below four could hang the crossbar, since one close did
        not make room for a four-element beat of one channel.

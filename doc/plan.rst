@@ -482,7 +482,9 @@ Flow
 
 One Tcl script a stage, driven by make, with a database after each:
 synthesis, scan, floorplan, power grid, placement, clock tree, global route,
-detailed route, fill and finish, and ECO. The partition is built first, and
+detailed route, ECO, and fill and finish. The top has one more ECO round
+before its finish, in which the paths that the partition's views read better
+than flat timing carry that difference as extra budget. The partition is built first, and
 the top reads its LEF and Liberty, written one corner a session. The
 technology set-up scripts write the don't-use, clock, hold-fix and tie-cell
 lists from the installed kit at build time. They only remove cells or add

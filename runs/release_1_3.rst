@@ -1,5 +1,5 @@
-release_1_3: the empty-beat, pin-order and shift-timing repairs, built from an empty build folder
-=================================================================================================
+release_1_3: the empty-beat, pin-order and shift-timing repairs, signed off
+===========================================================================
 
 A fresh clone with an empty build folder built the partition at commit
 ``c3a786f`` (``make part-final part-views``, 61 min, with scratch top
@@ -15,9 +15,12 @@ top-views``). It carries three repairs:
 * the shift SDCs hold the scan flops' SE pins at 1 in place of the
   ``scan_en`` port (``da4774e``, read only by the checks after layout).
 
-The build did not reach sign-off in this session. The top's detailed
-route ended with one marker, and a marker step tried on its failed
-database made it worse. This record gives the state at each stage.
+The top's detailed route ended its first session with one marker and was
+finished by two resumed sessions of its stage. One more ECO round gave
+flat timing its margin, and ``make -k signoff SIGNOFF_FLAGS=--record``
+at ``77451ea`` signed off both levels. The partition's inputs are the same
+at ``77451ea`` as at ``c3a786f``, and the top's stages from its detailed
+route on ran at the commits named below.
 
 Empty beats
 -----------
@@ -166,13 +169,65 @@ at most (``a17599d``); the stage's scripts and stamp are those of
 ``9e4bad7``. A build from an empty build folder would route in one session
 and resume on markers, which this record has not run.
 
+ECO and flat margin
+-------------------
+
+The top's ECO (40 min, three rounds) took the routed top from -6.1 ps of
+setup and -1.9 ps of hold to +4.7 ps and -1.5 ps. Its first round
+rerouted 84 nets and left -28.5 ps of hold at
+``u_link3.g_stage[1].skid_data[3]_reg``, which the second round repaired.
+The -1.5 ps is ``m1_axi_wready`` into ``u_part1`` under the flow SDC's
+48 ps of hold uncertainty at the partitions' clock pins, and the third
+round could not repair it (RSZ-0064).
+
+Flat timing of the finished top then missed setup at SS on two paths that
+the partition's views read better than flat timing does:
+
+=============================================== =========== =========== ========
+endpoint                                        flow, views flat        gap
+=============================================== =========== =========== ========
+``scan_out[19]`` from ``u_part3``               +4.7 ps     -16.9 ps    21.6 ps
+``m2_axi_wready`` into ``u_part2``'s clock gate +34.2 ps    -0.1 ps     34.3 ps
+=============================================== =========== =========== ========
+
+One more ECO round (``77451ea``, 15 min) reads the flow SDC with 30 ps more
+on the partitions' scan output budgets and 40 ps more on the write-port
+input budgets. It started at -25.7 ps under those budgets, rerouted 262
+nets with no router marker, and ended at +0.4 ps. After it the finished
+top reads +35.6 ps of setup at SS under the flow SDC and flat timing
+passes:
+
+============================ ============================= ==============================
+figure                       before the round              after
+============================ ============================= ==============================
+flat func setup, SS          -16.9 ps (``scan_out[19]``)   +12.3 ps (``m2_axi_awready``
+                                                           into ``u_part2``)
+flat func hold, FF           passed                        +10.6 ps (``part_data[78]_reg``)
+flat shift setup / hold      not run (func failed first)   +1,084.3 / +10.6 ps
+============================ ============================= ==============================
+
+Sign-off
+--------
+
+``make -k -j2 signoff SIGNOFF_FLAGS=--record SIGNOFF_RUN_JOBS=6``:
+
+* ``SIGNOFF PASS scx_part: 28 passed``: setup +27.4 ps at SS, hold
+  +13.0 ps at FF, 12,597 cells synthesized and 15,347 placed.
+* ``SIGNOFF PASS scx_top: 29 passed``: setup +39.3 ps at SS, hold
+  +10.6 ps at FF, shift +1,084.3 / +10.6 ps, 23,700 cells, IR drop 1.03%
+  and power 133.5 mW (both estimates).
+* The views check, the layout check, scan shift on the final layouts (20
+  top chains, 3,454 shifts, and 4 partition chains), the reset check, the
+  hand-off and its SDC comparison pass, each also failing on its planted
+  case. The hand-off SDCs equal sign-off's worst slack in all ten cases.
+* ``correlate`` fails on requirements 7 and 8, as listed in the pending
+  items. With ``-j2`` it raced ``correlate-faults``, which ran again alone
+  and failed on the tripled RC as it should.
+
 Not run
 -------
 
-The top's ECO, finish, views and the whole of ``make -k signoff``: sign-off
-at both levels with the final SDCs, flat timing on a finished top, the
-layout, scan, reset, correlation and hand-off checks, and the release runs.
-The partition's sign-off ran once, on the old shift SDC, and passed every
-check but ``record``, whose figures are release_1_2's (setup +27.4 ps at
-SS, hold +13.0 ps at FF, 15,347 placed cells). Power and drop figures rest
-on the SRAM macros' typical-only views and are estimates.
+A build of the final commit in one ``make`` from an empty build folder:
+such a build would route the top in one session and resume on markers,
+which no run has done. Power and drop figures rest on the SRAM macros'
+typical-only views and are estimates.

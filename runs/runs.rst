@@ -53,6 +53,13 @@ release_1_3_rc1 scx_part  sign-off     0 (+25.7)  0          0 (+13.1)  0       
 release_1_3_rc1 scx_top   placement    0 (+71.9)  0          -15.2      n/a      n/a        3,332.0
 release_1_3_rc1 scx_top   clock tree   0 (+20.8)  0          0 (+12.5)  n/a      n/a        3,892.8
 release_1_3_rc1 scx_top   global route n/a        n/a        n/a        40 [8]_  n/a        n/a
+release_1_3     scx_part  sign-off     0 (+27.4)  0          0 (+13.0)  0        0 [2]_     2,775.0
+release_1_3     scx_top   placement    0 (+90.2)  0          -15.0      n/a      n/a        3,329.6
+release_1_3     scx_top   clock tree   0 (+13.9)  0          -15.9      n/a      n/a        3,903.2
+release_1_3     scx_top   global route 0 (+0.8)   0          -2.1       0        n/a        3,916.9
+release_1_3     scx_top   routed       -6.1       -6.1       -1.9       0        0 [3]_     3,916.9
+release_1_3     scx_top   finished     0 (+35.6)  0          -1.5 [9]_  0        0          3,934.8
+release_1_3     scx_top   sign-off     0 (+39.3)  0          0 (+10.6)  0        0 [2]_     3,934.8
 =============== ========= ============ ========== ========== ========== ======== ========== ==========
 
 .. [1] Standard cells and macros together.
@@ -69,6 +76,9 @@ release_1_3_rc1 scx_top   global route n/a        n/a        n/a        40 [8]_ 
    ``31b8ccb`` and passed in a partition build of its own (release_1_3_rc1).
 .. [8] Global route stopped with 40 overflowed edges on channel 2's nets at
    the east end of ``u_part1`` (top_correlate_02).
+.. [9] Under the flow's SDC, which checks the partitions' inputs with 40 ps
+   more hold uncertainty than sign-off. The worst path was ``m1_axi_wready``
+   into ``u_part1``.
 
 Bench runs
 ----------
@@ -111,6 +121,6 @@ release_1_2       see record   flat timing passes, top hold buffers 1,836 (7.9%)
 release_1_3_rc1   fail         partition port buffer check, top global route overflow
 top_correlate_02  attempt      channel 2's detours and the scan enable budget; trials
                                T14 to T18 at global route
-release_1_3       incomplete   empty beats dropped, channel order, shift SDCs; top route
-                               left one marker, not signed off
+release_1_3       pass         both levels signed off, flat timing passes in both modes,
+                               top route finished by two resumed sessions
 ================= ============ ==========================================================
