@@ -8,10 +8,11 @@ the interface specification. These notes cover what the buffer chip around
 the block must provide and what the block hands over.
 
 Each figure names the run that made it. Unless another run is named, they
-come from the release build, release_1_2, in which the top was built again
-from its placement on release_1_1's partition, and both levels passed
-sign-off; release_1_1 built both levels from an empty build folder. Figures that rest on the SRAM
-macros' typical-only views are estimates.
+come from the release build, release_1_3, which built both levels from an
+empty build folder. Its top's detailed route was finished by two resumed
+sessions of that stage, and one more ECO round, a flat-margin round,
+followed the top's ECO. Both levels passed sign-off. Figures that rest on
+the SRAM macros' typical-only views are estimates.
 
 Ports and budgets
 -----------------
@@ -79,58 +80,58 @@ The port budgets hold only if the chip's tree drives ``clk`` and ``pclk``
 early by the block's insertion delay, so that the block's registers clock
 together with the chip's own. The mean register arrival is the figure to
 meet. Sign-off reads it from the clock pin to the block's registers
-(release_1_2):
+(release_1_3):
 
 ===================================== ================= ========= =================
 figure                                SS                TT        FF
 ===================================== ================= ========= =================
-``clk``, mean register arrival        592.1 ps          446.4 ps  365.3 ps
-``clk``, registers                    555.1 to 628.3 ps           339.1 to 388.7 ps
-``clk``, skew                         73.2 ps                     49.5 ps
-``pclk``, mean register arrival       127.1 ps          93.0 ps   74.5 ps
-``pclk``, registers                   123.3 to 131.1 ps           71.3 to 78.8 ps
+``clk``, mean register arrival        562.0 ps          423.3 ps  346.2 ps
+``clk``, registers                    530.8 to 672.7 ps           324.2 to 437.8 ps
+``clk``, skew                         142.0 ps                    113.6 ps
+``pclk``, mean register arrival       126.6 ps          92.7 ps   74.3 ps
+``pclk``, registers                   122.9 to 131.5 ps           71.1 to 79.4 ps
 ===================================== ================= ========= =================
 
 The means are sign-off's clock arrival figures. The register ranges and skew
 come from the finish stage's clock report of the same layout, which has no
 typical corner. The top's Liberty views give the clock pins' tree paths for
-a tree builder that reads them (rising edge, release_1_2): for ``clk``
-317.8 to 643.3 ps at the slow corner and 198.8 to 397.3 ps at the fast, for
-``pclk`` 117.3 to 134.4 ps and 68.6 to 80.4 ps. The minima are the
-partitions' clock pins, whose own trees add about 250 ps. Release_1_1's
-fast view gave a ``clk`` maximum under its own minimum; the cause was not
-found, and this build's views do not show it.
+a tree builder that reads them (rising edge, release_1_3): for ``clk``
+429.4 to 660.1 ps at the slow corner and 275.4 to 435.9 ps at the fast, for
+``pclk`` 101.1 to 115.5 ps and 60.9 to 72.2 ps. Each runs from the earliest
+to the latest register, the partitions' own included. Release_1_1's fast
+view gave a ``clk`` maximum under its own minimum, for the reason given
+under Hand-off views, and this build's views do not show it.
 
 The ``clk`` delay is long because each partition brings its own tree of
 about 250 ps. The top's tree buffers its long clock wires, places a clock
-buffer at the clock pins of ``u_part0`` and ``u_part1``, and reaches the
-partitions' pins at 325.1 to 341.0 ps at SS (routed, before the ECO). Their
-registers are then clocked at 573.1 to 589.0 ps, 3 to 19 ps before the top's
-mean of 592.1 ps. The routed top holds 1,836 hold buffers among its 23,345
-placed cells, 705 of them on the stream's data path into the beat buffer
-(release_1_2).
+buffer at the clock pin of ``u_part1``, and reaches the partitions' pins at
+286.1 to 350.0 ps at SS in the finish stage's clock report. Their registers
+are then clocked at 534.2 to 598.1 ps, from 28 ps before to 36 ps after the
+top's mean of 562.0 ps. The finished top holds 2,288 hold buffers among
+its 23,700 placed cells (release_1_3). In release_1_2, 705 of its 1,836
+were on the stream's data path into the beat buffer.
 
 Macro clocks
 ~~~~~~~~~~~~
 
 No macro view has an arc between a read and a write of one word on one
 edge, so the design never uses the word that such a read returns. The
-macros' clock pins are clocked as follows (release_1_2, sign-off's clock
-arrival at each pin):
+macros' clock pins are clocked as follows (release_1_3, the finish stage's
+clock report of each level at each pin):
 
 ============================= =========================== ================= ================
 macro                         clock pins                  SS                FF
 ============================= =========================== ================= ================
-beat buffer, 4 x 128x64 1R1W  ``rclk``                    530.0 to 539.1 ps 306.3 to 314.3 ps
-                              ``wclk``                    483.5 to 492.8 ps 279.4 to 287.7 ps
-counters, 2 x 64x64 1R1W      ``rclk``, ``wclk`` on one   266.7 to 271.7 ps 156.0 to 163.1 ps
+beat buffer, 4 x 128x64 1R1W  ``rclk``                    505.3 to 515.0 ps 301.6 to 310.5 ps
+                              ``wclk``                    458.3 to 469.2 ps 273.6 to 283.6 ps
+counters, 2 x 64x64 1R1W      ``rclk``, ``wclk`` on one   270.2 to 270.8 ps 161.4 to 164.3 ps
 in each partition             net
-staging, 3 x 256x64           ``clk``                     251.5 to 256.2 ps 145.3 to 151.3 ps
+staging, 3 x 256x64           ``clk``                     260.3 to 263.2 ps 155.9 to 158.9 ps
 in each partition
 ============================= =========================== ================= ================
 
-The top's register mean is 592.1 ps at SS and 351.5 ps at FF, and the
-partition's own is 238.8 ps and 136.2 ps, at the partition's clock pin. A
+The top's register mean is 562.0 ps at SS and 346.2 ps at FF, and the
+partition's own is 245.4 ps and 146.2 ps, at the partition's clock pin. A
 beat buffer macro's write clock therefore leads its read clock by about
 46 ps at SS and 27 ps at FF. The design assumes:
 
@@ -175,10 +176,9 @@ corner at (366.768, 203.760) um. It belongs to the CXL transaction layer and
 is kept free of rows, cells, routing on every layer, pins and the power grid
 of this block (derived in top_floorplan_01). The top's LEF abstract obstructs
 each layer over the L alone, as two rectangles, so a placer or router that
-reads it can use the notch (release_1_1).
+reads it can use the notch (release_1_3).
 
-Pin positions, from the top's LEF abstract (top_signoff_03), with write
-port 2 as the top's floorplan of release_1_3 places it:
+Pin positions, from the top's LEF abstract (release_1_3):
 
 ============================== ====== ===== ============================
 pins                           edge   layer position (um)
@@ -231,9 +231,9 @@ typical-only views:
 ============ ====== ================================ ================================ ===============
 level        share  VDD                              VSS                              run
 ============ ====== ================================ ================================ ===============
-``scx_top``  1.5%   1.06% (7.39 mV)                  1.10% (7.73 mV)                  release_1_2
-``scx_part`` 1.0%   0.56%                            0.59%                            release_1_1
-sum          2.5%   1.62%                            1.69%
+``scx_top``  1.5%   1.02% (7.16 mV)                  1.03% (7.21 mV)                  release_1_3
+``scx_part`` 1.0%   0.41%                            0.48%                            release_1_3
+sum          2.5%   1.43%                            1.51%
 ============ ====== ================================ ================================ ===============
 
 The drop is counted from the bumps, so the drop in the package and the bumps
@@ -253,15 +253,15 @@ what their typical-only Liberty gives (4.4 mW each on this workload) plus the
 ================================== ========== ===============
 item                               power      run
 ================================== ========== ===============
-``scx_top``, total                 132.3 mW   release_1_2
-four partitions, 26.2 mW each      104.9 mW   release_1_1
-four beat-buffer macros            21.8 mW    release_1_2
-top's own cells                    5.7 mW     release_1_2
-of which the clock network         2.8 mW     release_1_2
+``scx_top``, total                 133.5 mW   release_1_3
+four partitions, 26.5 mW each      106.1 mW   release_1_3
+four beat-buffer macros            21.8 mW    release_1_3
+top's own cells                    5.6 mW     release_1_3
+of which the clock network         2.7 mW     release_1_3
 ================================== ========== ===============
 
-Inside a partition, 22.2 mW of the 26.2 mW is in its five macros
-(release_1_1). The workload takes 2,122 nJ in all (release_1_2).
+Inside a partition, 22.2 mW of the 26.5 mW is in its five macros
+(release_1_3). The workload takes 2,141 nJ in all (release_1_3).
 
 Test
 ----
@@ -274,22 +274,22 @@ simulation gives the inversion of each chain.
 ================== ============ ======= ============================ ===============
 chains             owner        clock   flops a chain                run
 ================== ============ ======= ============================ ===============
-0 to 2             ``scx_top``  clk     1,694                        release_1_2
-3                  ``scx_top``  pclk    66                           release_1_2
-4k+4 to 4k+7       ``u_partk``  clk     1,072, 1,072, 1,072, 1,071   release_1_2
+0 to 2             ``scx_top``  clk     1,694, 1,695, 1,695          release_1_3
+3                  ``scx_top``  pclk    66                           release_1_3
+4k+4 to 4k+7       ``u_partk``  clk     1,109, 1,109, 1,110, 1,109   release_1_3
 ================== ============ ======= ============================ ===============
 
-That is 22,296 scan flops, 5,148 of the top's own and 4,287 in each
+That is 22,898 scan flops, 5,150 of the top's own and 4,437 in each
 partition, as the chain trace of ``make handoff`` reads them. The shift test
-on the final top passed every chain with 3,452 shifts and no mismatch or
-unknown (release_1_2). The tree stage stitches every chain again in the
+on the final top passed every chain with 3,454 shifts and no mismatch or
+unknown (release_1_3). The tree stage stitches every chain again in the
 order of the clock tree, so a chain's flops are not in placement order.
 
 The longest chain sets the number of shift cycles per pattern. That is the
-top's 1,694, or 16.9 us a pattern at the 10 ns shift clock, against 1,072
-cycles (10.7 us) for the partitions' chains. The top's 5,082 flops on
+top's 1,695, or 16.95 us a pattern at the 10 ns shift clock, against 1,110
+cycles (11.1 us) for the partitions' chains. The top's 5,084 flops on
 ``clk`` could be split over five chains of about 1,017 to match the
-partitions', which would cut the shift time per pattern by 37%. That takes one
+partitions', which would cut the shift time per pattern by 35%. That takes one
 more scan input and output, because the ``pclk`` chain cannot take ``clk``
 flops. The split has not been made.
 
@@ -335,7 +335,7 @@ installation, and the chain trace on a partition with a lost scan input.
   under its minimum. ``make check-views`` compares every port arc and tree
   path of each view with flat timing of the routed top.
 * The views hold one clock-to-output per output, the latest. At FF the
-  earliest outputs come up to 24 ps sooner at the write ports and
+  earliest outputs come up to 22 ps sooner at the write ports and
   ``s_axis_tready`` and 110 ps sooner at ``prdata``, so hold at the chip's
   capturing registers must be checked with flat timing or a margin. The
   views carry no derate.
@@ -356,8 +356,8 @@ installation, and the chain trace on a partition with a lost scan input.
   a clock and no endpoint unconstrained.
 * The SRAM macros' cells in both GDS files are empty, because the kit has no
   layout for them.
-* The release package was made by ``make signoff`` in release_1_2, at
-  commit ``1aac04c``. Its manifest marks the checkout as modified, because
+* The release package was made by ``make signoff`` in release_1_3, at
+  commit ``77451ea``. Its manifest marks the checkout as modified, because
   sign-off's ``--record`` had written ``runs/signoff.csv`` earlier in the
   same run.
 
@@ -386,7 +386,11 @@ Open items
   above.
 * Flat timing of the release build meets setup and hold in both modes,
   with the port budgets counted from the mean of every register, the
-  partitions' too. Its smallest margins are +14.0 ps of setup at SS from
-  ``scan_in[19]`` into ``u_part3``'s chain and +4.0 ps of hold at FF at
-  ``s_axis_tdata[4]`` (release_1_2). Release_1_1 missed the first by
-  13.9 ps.
+  partitions' too. In func its smallest margins are +12.3 ps of setup at SS
+  from ``m2_axi_awready`` into ``u_part2`` (the clock gate enable
+  ``u_axi_write.u_next_gate.u_icg/ENA``) and +10.6 ps of hold at FF at
+  ``part_data[78]_reg/D``. In shift they are +1,084.3 ps of setup at SS at
+  ``u_bridge.u_running_sync.stage[0]_reg/D`` and the same +10.6 ps of hold.
+  Neither mode leaves a register without its clock edge or an endpoint
+  unconstrained (release_1_3). Release_1_1 missed flat setup by 13.9 ps at
+  a scan input into ``u_part2``.
