@@ -221,8 +221,15 @@ Sign-off
   hand-off and its SDC comparison pass, each also failing on its planted
   case. The hand-off SDCs equal sign-off's worst slack in all ten cases.
 * ``correlate`` fails on requirements 7 and 8, as listed in the pending
-  items. With ``-j2`` it raced ``correlate-faults``, which ran again alone
-  and failed on the tripled RC as it should.
+  items. Under ``-j2`` it ran before the finish stage had taken the flat
+  round's database, so it ran again alone on the finished top: layer RC
+  14.5% at the median and 44.8% at the 95th percentile, top stage margins
+  92.6 ps after the tree and 79.2 ps after global route (74.1 and 78.6 ps
+  on the top before the flat round), partition 10.3 and 6.2 ps.
+  ``correlate-faults`` failed on the tripled RC both times, as it should.
+* The release runs, ``signoff run signoff/NAME.toml --release`` with an
+  ``--out`` folder each: ``SIGNOFF PASS scx_part: 29 passed`` and
+  ``SIGNOFF PASS scx_top: 30 passed``, with the recorded figures equal.
 
 Not run
 -------

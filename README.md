@@ -8,7 +8,7 @@ and issued on four 512-bit AXI4 write ports. Configuration, counters and an
 interrupt sit behind APB in a 100 MHz clock domain. The block is four copies of
 the hardened partition `scx_part` under the top `scx_top`, with 24 SRAM macros.
 
-![Routed scx_top of release_1_2: the four partitions and the four beat buffer macros outlined](runs/scx_top_layout.png)
+![Routed scx_top of release_1_3: the four partitions and the four beat buffer macros outlined](runs/scx_top_layout.png)
 
 The RTL is frozen at commit `840860a`. Two changes were made after freeze.
 At `4031d76` the counters write whole words and their bypass matches on
@@ -20,54 +20,21 @@ at 53.2% starting utilization). The top's outline is an L in a 366.768 x 203.760
 the notch from (238.356, 112.068) um to the north-east corner, and a die area
 of 62,958 um2.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit `1aac04c`. Its build started from a copy of release
-1.1's build folder; every stage compares the content of its inputs, so the
-partition and the top's stages up to its grid were taken as release 1.1
-built them from the same files, and `make build/scx_top/6_final.gds` then
-`make -k signoff SIGNOFF_FLAGS=--record` built the top again from its
-placement (release_1_2). Both levels end SIGNOFF PASS with `--record`:
-`scx_part` with 28 checks and `scx_top` with 29. The release runs on the
-same build, `signoff run signoff/NAME.toml --release`, end SIGNOFF PASS
-with 29 checks for `scx_part` and 30 for `scx_top`.
-Every figure below comes from that build unless another run is named.
-Later commits change only documents and run records.
+Release 1.3 is commit `77451ea`, built as release_1_3. Both levels up to
+the top's global route were built from an empty build folder. The top's
+detailed route was finished by two resumed sessions of its stage, which the
+make rule now runs on its own, and one more ECO round follows the top's ECO
+to give flat timing its margin (run record release_1_3). `make -k signoff
+SIGNOFF_FLAGS=--record` then signed off both levels: `scx_part` SIGNOFF PASS
+with 28 checks and `scx_top` with 29. The release runs, `signoff run
+signoff/NAME.toml --release`, each in a folder of its own, end SIGNOFF
+PASS with 29 checks for `scx_part` and 30 for `scx_top`. Every figure
+below comes from that build unless another run is named. Later commits
+change only documents and run records.
 
-Release 1.1 (commit `cc1dc4b`, release_1_1) was the last build from an
-empty build folder, in one `make -k signoff` run of 3 h 50 min. Against it,
-the top's tree stage buffers clock wires over 60 um before it balances the
-partitions' clock pins, the beat buffer macros' read clocks lead by 95 ps
-in place of 120 ps, and the stream's data inputs keep sign-off's hold
-figure in the flow (top_cts_04). The top's setup rose from +26.6 to
-+65.1 ps and its hold from +5.0 to +9.7 ps, its hold buffers fell from
-2,492 to 1,836 (7.9% of its cells), and flat timing now passes setup and
-hold in both modes.
-
-The design is not signed off on everything the requirements ask:
-
-- Requirement 7 (layer RC) is missed: 14.5% at the median and 41.5% at the
-  95th percentile, against 10% and 20%, after four attempts. The best
-  figures of record are 12.8% (part_correlate_04) and 40.9% (release_1_1).
-- Requirement 8 (stage margins) is met by the partition and missed by the
-  top: 98.8 ps after the tree and 81.7 ps after global route, against 40 ps
-  and 25 ps. The best figures of record are 45.5 ps after the tree
-  (release_1_0) and 74.9 ps after global route (top_correlate_01).
-
-These are listed in `signoff/pending`. Figures that rest on the SRAM
-macros' typical-only views (power, IR drop, slack through the macros) are
-estimates.
-
-## Since release 1.2
-
-Main carries the changes for the review of release 1.2 (rows V1 to V7 of
-`doc/design_review.rst`): the counters' whole-word bypass, the macro
-collision bench, the top's views written through both netlists and checked
-against flat timing, hand-off SDCs that stand without the sign-off
-installation, the scan enable's budget against `pclk` in the top's flow
-SDC, the partition's frozen core, balanced chains and scan input buffers,
-the plan's size by unit and the partition's layout picture. Three repairs
-follow them:
+Release 1.3 carries three repairs against release 1.2:
 
 - The stream port drops a beat that holds neither a present element nor
   TLAST once its format errors are counted, so such a beat never raises
@@ -78,12 +45,37 @@ follow them:
   floorplan check holds that order before the grid is built.
 - The shift SDCs hold the scan flops' enables at 1 in place of the
   `scan_en` port, so flat timing and plain sta keep the clock through the
-  clock gates, and flat timing and the hand-off SDC comparison fail on a
-  register without a clock or an unconstrained endpoint.
+  clock gates. Flat timing and the hand-off SDC comparison fail on a
+  register without a clock or an unconstrained endpoint. Flat timing now
+  times every scan link, where release 1.2's shift figures left the
+  registers behind a clock gate untimed.
 
-No build has signed these off. The first build from an empty build folder
-with all of them (release_1_3) is recorded with its state in its run
-record. Until a release is built, the figures below are release 1.2's.
+It also carries the changes for the review of release 1.2 (rows V1 to V7 of
+`doc/design_review.rst`), among them the counters' whole-word bypass, the
+macro collision bench, the top's views checked against flat timing and
+hand-off SDCs that stand without the sign-off installation. The flow
+gained a marker step and resumed sessions in the top's detailed route, and
+the top's flat-margin ECO round, whose SDC adds 30 ps to the partitions'
+scan output budgets and 40 ps to the write-port input budgets.
+
+Release 1.2 (commit `1aac04c`, release_1_2) built the top again on release
+1.1's build folder, and release 1.1 (commit `cc1dc4b`, release_1_1) was
+the last build of both levels from an empty build folder in one run.
+
+The design is not signed off on everything the requirements ask:
+
+- Requirement 7 (layer RC) is missed: 14.5% at the median and 44.8% at
+  the 95th percentile, against 10% and 20%. The best figures of record
+  are 12.8% (part_correlate_04) and 40.9% (release_1_1).
+- Requirement 8 (stage margins) is met by the partition and missed by the
+  top: 92.6 ps after the tree and 79.2 ps after global route, against
+  40 ps and 25 ps (98.8 and 81.7 ps in release_1_2). The best figures
+  of record are 45.5 ps after the tree (release_1_0) and 74.9 ps after
+  global route (top_correlate_01).
+
+These are listed in `signoff/pending`. Figures that rest on the SRAM
+macros' typical-only views (power, IR drop, slack through the macros) are
+estimates.
 
 ## Documents
 
@@ -123,41 +115,42 @@ repeat its checks.
 | `tests/run_bench.sh` | the testbench alone, in Verilator |
 
 Every stage writes its database under `build/` and reruns only when the
-content of one of its inputs changes. In release_1_1, from an empty build
-folder, the partition took 40 minutes to its views and the top 2 h 24 min to
-GDS. In release_1_2 the top took 2 h 30 min from its placement to GDS, of
-which detailed route took 1 h 29 min at twelve threads and the ECO 35 min.
-The top's detailed route needs about 24 GB of memory: a second top routed
-beside it ran the machine out of memory (top_cts_04).
+content of one of its inputs changes. In release_1_3, from an empty build
+folder, the partition took 61 minutes to its views. The top took 4 minutes
+to place, 5 for its tree and 5 for global route. Its detailed route took
+1 h 37 min to its 64th iteration in the first session at twelve threads,
+then 22 and 8 minutes in the two resumed sessions, its ECO 40 minutes and
+the flat-margin round 15 minutes. The top's detailed route peaked at 37 GB
+of memory in the first session, so a second top route must never run beside it.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release_1_2 (partition of release_1_1) |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release_1_2 |
-| partition cells | about 22,000 (at most 44,000) | 11,964 synthesized, 14,717 placed | release_1_1 |
-| top's own cells | about 16,000 (at most 32,000) | 17,465 synthesized, 23,345 placed | release_1_2 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release_1_3 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release_1_3 |
+| partition cells | about 22,000 (at most 44,000) | 12,597 synthesized, 15,347 placed | release_1_3 |
+| top's own cells | about 16,000 (at most 32,000) | 17,465 synthesized, 23,700 placed | release_1_3 |
 | batch interval | at most 1,000 cycles | 865 (`FIGURE batch_cycles`) | bench `workload` |
-| partition setup / hold, func | at least 0 | +26.8 ps SS / +13.1 ps FF | release_1_1 |
-| top setup / hold, func and shift | at least 0 | setup +65.1 ps SS, hold +9.7 ps FF (shift: setup +1,088.8 ps, hold +9.7 ps) | release_1_2 |
-| DRC, LVS, routing | clean | no DRC marker beyond a stock block's at either level; LVS traces the metal to the pins (the kit has no device deck); 0 router markers | release_1_2 |
-| partition IR drop | 1.0% | 0.59% (estimate) | release_1_1, release_1_2 |
-| top IR drop | 1.5% | 1.10% (estimate) | release_1_2 |
-| outline | 9,951 um2 partition, 74,733 um2 top box | 9,950.8 and 74,732.6 um2 | release_1_2 |
-| partition clock tree, SS | port registers within 30 ps of the mean | latency 204.8 to 253.0 ps, skew 48.2 ps, port registers within 13.7 ps | release_1_1, `tests/check_layout.tcl` |
-| top clock tree, SS | port registers within 30 ps of the mean | latency 555.1 to 628.3 ps, skew 73.2 ps, port registers within 20.8 ps | release_1_2, `tests/check_layout.tcl` |
-| top hold buffers | well under a tenth of the top's cells | 1,836 of 23,345 cells (7.9%, 187.1 um2), from 2,492 in release_1_1, 2,070 in release_1_0 and 5,400 in top_route_02 | release_1_2 |
-| SLVT share | at most 32% of cells | 0.4% partition, 0.1% top | release_1_2 |
-| listed cells and clock cells | none off the lists | 0 failures at both levels | release_1_2 |
-| flat timing across the levels | at least 0 | func: setup at SS +14.0 ps (crossing, `scan_in[19]` into `u_part3`), hold at FF +4.0 ps (top, `s_axis_tdata[4]`); shift: setup +1,088.8 ps, hold +13.5 ps, with every register behind a clock gate untimed (no figure yet with them timed) | release_1_2, `tests/flat_timing.sh` |
-| scan shift, final layouts | every chain | 20 top chains (3,452 shifts) and 4 partition chains, no mismatch | release_1_2 |
+| partition setup / hold, func | at least 0 | +27.4 ps SS / +13.0 ps FF | release_1_3 |
+| top setup / hold, func and shift | at least 0 | setup +39.3 ps SS, hold +10.6 ps FF (shift: setup +1,084.3 ps, hold +10.6 ps) | release_1_3 |
+| DRC, LVS, routing | clean | no DRC marker beyond a stock block's at either level; LVS traces the metal to the pins (the kit has no device deck); 0 router markers | release_1_3 |
+| partition IR drop | 1.0% | 0.48% (estimate) | release_1_3 |
+| top IR drop | 1.5% | 1.03% (estimate) | release_1_3 |
+| outline | 9,951 um2 partition, 74,733 um2 top box | 9,950.8 and 74,733 um2 | release_1_3 |
+| partition clock tree, SS | port registers within 30 ps of the mean | latency 206.6 to 268.7 ps, skew 62.1 ps, port registers within 28.0 ps | release_1_3, `tests/check_layout.tcl` |
+| top clock tree, SS | port registers within 30 ps of the mean | latency 530.8 to 672.7 ps, skew 142.0 ps, port registers within 27.1 ps | release_1_3, `tests/check_layout.tcl` |
+| top hold buffers | well under a tenth of the top's cells | 2,288 of 23,700 cells (9.7%), from 1,836 in release_1_2 | release_1_3 |
+| SLVT share | at most 32% of cells | 0.3% partition, 0.0% top | release_1_3 |
+| listed cells and clock cells | none off the lists | 0 failures at both levels | release_1_3 |
+| flat timing across the levels | at least 0 | func: setup at SS +12.3 ps (write port, `m2_axi_awready` into `u_part2`'s clock gate enable), hold at FF +10.6 ps (top, `part_data[78]_reg`); shift: setup +1,084.3 ps, hold +10.6 ps, with every register clocked and every endpoint constrained | release_1_3, `tests/flat_timing.sh` |
+| scan shift, final layouts | every chain | 20 top chains (3,454 shifts) and 4 partition chains, no mismatch | release_1_3 |
 | reset check | catches planted lost resets | 81 of 100 (72 before) | reset_check_01 |
 | coverage, lines / branches | 90% / 90% | top 99.6% / 98.3%, partition 100% / 98.3% | bench closure runs |
 | mutants, all / control | 26 of 30 / 14 of 20 | partition 27 / 18, top 28 / 16 | bench closure runs |
-| layer RC (requirement 7) | 10% median, 20% p95 | latest 14.5% / 41.5% on the whole engine (miss); best of record 12.8% median (part_correlate_04) and 40.9% p95 (release_1_1) | release_1_2 |
-| stage margins (requirement 8) | 40 ps after CTS, 25 ps after GR | partition 12.3 / 9.2 ps; top latest 98.8 / 81.7 ps (miss), best of record 45.5 ps after CTS (release_1_0) and 74.9 ps after GR (top_correlate_01) | release_1_2 |
-| top power | none set | 132.3 mW (estimate) | release_1_2 |
+| layer RC (requirement 7) | 10% median, 20% p95 | latest 14.5% / 44.8% on the whole engine (miss); best of record 12.8% median (part_correlate_04) and 40.9% p95 (release_1_1) | release_1_3 |
+| stage margins (requirement 8) | 40 ps after CTS, 25 ps after GR | partition 10.3 / 6.2 ps; top latest 92.6 / 79.2 ps (miss), best of record 45.5 ps after CTS (release_1_0) and 74.9 ps after GR (top_correlate_01) | release_1_3 |
+| top power | none set | 133.5 mW (estimate) | release_1_3 |
 
 ## Open items
 
@@ -173,32 +166,49 @@ beside it ran the machine out of memory (top_cts_04).
   route reads the scan enable's paths into the `pclk` registers up to
   89 ps worse (release_1_2). Channel 2's routed wires detour round
   `u_part1` instead of crossing it on M7, and the same detours overflowed
-  the top's global route in release_1_3_rc1. The flow SDC no longer times
-  the scan enable from `clk` into the `pclk` registers, which no routed
-  build has measured yet (top_correlate_02).
-- The top's hold buffers (1,836, 7.9% of its cells) are led by the stream's
-  data path into the beat buffer's write registers (705): the hold check
-  there takes the port reference's early arrival against the register's
-  late one, with the derates over the whole tree and no credit for the
-  common path (top_cts_04). Clocking those registers earlier would move the
-  macros' write clocks with them; T13 of top_cts_04 saved 54 buffers that
-  way and was not taken.
-- Flat timing's smallest margins are +14.0 ps of setup at `scan_in[19]`
-  into `u_part3` and +4.0 ps of hold at `s_axis_tdata[4]` (release_1_2).
+  the top's global route in release_1_3_rc1. With the scan enable no
+  longer timed from `clk` into the `pclk` registers and channel 2's pins
+  in order, release_1_3 read 74.1 ps after the tree and 78.6 ps after
+  global route on the top as its ECO left it, and 92.6 ps and 79.2 ps
+  after the flat-margin round, whose repairs the earlier stages never saw.
+  Which nets set those figures now was not traced.
+- The top's hold buffers rose to 2,288 (9.7% of its cells) from 1,836 in
+  release_1_2, and the top's clock skew at SS to 142.0 ps from 73.2 ps.
+  The latest registers are `u_link3.g_stage[1]`'s skid registers, behind
+  the clock wire from `wire5435` at (175.7, 105.3) um to
+  `clkbuf_leaf_43_clk` at (229.5, 142.8) um, which the tree stage built and
+  the ECO did not change. Neither rise was traced further. In release_1_2
+  the buffers were led by the
+  stream's data path into the beat buffer's write registers (705): the
+  hold check there takes the port reference's early arrival against the
+  register's late one, with the derates over the whole tree and no credit
+  for the common path (top_cts_04). Clocking those registers earlier would
+  move the macros' write clocks with them. T13 of top_cts_04 saved 54
+  buffers that way and was not taken.
+- Flat timing's smallest margins are +12.3 ps of setup from
+  `m2_axi_awready` into `u_part2` and +10.6 ps of hold at the top's
+  `part_data[78]_reg` (release_1_3). They rest on the top's flat-margin
+  ECO round, whose extra budgets (30 ps on the partitions' scan outputs,
+  40 ps on the write-port inputs) were set from release_1_3's own gaps
+  between the partition's views and flat timing: 21.6 ps at `scan_out[19]`
+  and 34.3 ps behind `m2_axi_wready`. Before that round flat timing missed
+  setup by 16.9 ps at `scan_out[19]` and 0.1 ps behind `m2_axi_wready`. A
+  later layout can have other gaps, which flat timing will show.
 - The top's flow SDC still carries 40 ps more hold and 20 ps more setup
   uncertainty at the partitions' clock pins, for the gap between the
   partition's views and flat timing (top_flat_02). With 20 ps of hold in
   place of 40 ps, global route took 32 fewer cells and lost 11.3 ps of
   setup (T9 of top_cts_04), so it stays.
-- Release 1.2 built the top again on release 1.1's build folder; the last
-  build of both levels from an empty build folder is release 1.1.
-- The repairs since release 1.2 are not signed off. In release_1_3 the
-  top's detailed route left one M3 spacing marker between a scan enable net
-  and a grid column's via stack through 64 iterations and two reroutes.
-  Moving the cells beside the marker and routing their nets again left 50
-  markers, so that step was withdrawn.
-  Flat timing on that database before the ECO read -28.5 ps of setup and
-  -2.6 ps of hold in func, which the ECO stage is there to repair.
+- The top's detailed route of release_1_3 was finished by two resumed
+  sessions of its stage, started by hand, after its first session left one
+  marker. The make rule now resumes on its own, and the marker step moves
+  a marker net's driver from under a grid column, but neither has run in
+  one `make` from an empty build folder, and the driver rule has not yet
+  met a marker.
+- The top's flow reads -1.5 ps of hold at FF from `m1_axi_wready` into
+  `u_part1`, under the flow SDC's 40 ps of extra hold uncertainty at the
+  partitions' clock pins. Three ECO rounds left it (RSZ-0064). Sign-off
+  reads +10.6 ps of hold for the top and flat timing +10.6 ps.
 
 Known weaknesses:
 
@@ -215,7 +225,7 @@ Known weaknesses:
 - Sign-off's bench list holds 12 runs, the most its design check allows,
   so the `empty_beats` run is only in the project's bench.
 - The beat buffer macros' write clocks lead their read clocks by about
-  46 ps at SS and 27 ps at FF (release_1_2), and no macro view has an arc
+  46 ps at SS and 27 ps at FF (release_1_3), and no macro view has an arc
   between a read and a write of one word on one edge. The bench's row check
   shows that the beat buffer never does both to one row, and the counters
   no longer use such a read (review row V1). The row check and the
