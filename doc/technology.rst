@@ -136,6 +136,7 @@ part_correlate_03 whole engine                       20.9% / 115.3% 24.8% / 57.9
 part_correlate_04 whole engine, coupling at own node 14.3% / 49.7%  12.8% / 41.4%
 part_correlate_06 whole engine, release_1_1          14.8% / 48.0%  13.6% / 40.9%
 release_1_2       whole engine, release_1_2          14.9% / 49.4%  14.5% / 41.5%
+release_1_3       whole engine, release_1_3          14.5% / 51.1%  14.5% / 44.8%
 ================= ================================== ============== ===============
 
 The release build's own figures are in the release record.
@@ -179,6 +180,8 @@ part_correlate_04 scx_part   12.1 / +6.4 ps            8.2 / +1.0 ps
 part_correlate_04 scx_top    67.1 / +10.5 ps           94.7 / -3.5 ps
 part_correlate_06 scx_part   12.3 / +5.2 ps            9.2 / +3.3 ps
 part_correlate_06 scx_top    162.2 / +38.6 ps          91.9 / -18.2 ps
+release_1_3       scx_part   10.3 / +1.4 ps            6.2 / -0.4 ps
+release_1_3       scx_top    92.6 / -8.6 ps            79.2 / -36.7 ps
 ================= ========== ========================= ===========================
 
 The partition passes, and the top fails both stages. Reading every session
