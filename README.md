@@ -230,6 +230,10 @@ Known weaknesses:
   shows that the beat buffer never does both to one row, and the counters
   no longer use such a read (review row V1). The row check and the
   collision data run on the RTL only, where both clock pins take one clock.
+- The route with retries on DRT-1231 is written twice, in the top's
+  detailed route stage and in the ECO stage (11 lines). Sharing it would
+  change the ECO script, which both levels' ECO stages hash, and so the
+  layouts of release 1.3, so it waits for the next layout.
 - The top's global route takes the partition master as a plain cell while the
   router builds its grid, because the router blocks every layer over a
   hardened block (top_groute_01). A later router that changes this behaviour
