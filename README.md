@@ -178,11 +178,10 @@ of memory in the first session, so a second top route must never run beside it.
   the clock wire from `wire5435` at (175.7, 105.3) um to
   `clkbuf_leaf_43_clk` at (229.5, 142.8) um, which the tree stage built and
   the ECO did not change. Neither rise was traced further. In release_1_2
-  the buffers were led by the
-  stream's data path into the beat buffer's write registers (705): the
-  hold check there takes the port reference's early arrival against the
-  register's late one, with the derates over the whole tree and no credit
-  for the common path (top_cts_04). Clocking those registers earlier would
+  the buffers were led by the stream's data path into the beat buffer's
+  write registers (705): the hold check there takes the port reference's
+  early arrival against the register's late one, with the derates over
+  the whole tree and no credit for the common path (top_cts_04). Clocking those registers earlier would
   move the macros' write clocks with them. T13 of top_cts_04 saved 54
   buffers that way and was not taken.
 - Flat timing's smallest margins are +12.3 ps of setup from
@@ -230,6 +229,10 @@ Known weaknesses:
   shows that the beat buffer never does both to one row, and the counters
   no longer use such a read (review row V1). The row check and the
   collision data run on the RTL only, where both clock pins take one clock.
+- `make -k signoff` is meant to run serially. Under `-j`, `correlate` can
+  read the finished top before the finish stage has taken the flat-margin
+  round's result, and `correlate-faults` can start before `correlate` has
+  written its fitted values.
 - The route with retries on DRT-1231 is written twice, in the top's
   detailed route stage and in the ECO stage (11 lines). Sharing it would
   change the ECO script, which both levels' ECO stages hash, and so the
