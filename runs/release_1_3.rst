@@ -206,6 +206,11 @@ flat func hold, FF           passed                        +10.6 ps (``part_data
 flat shift setup / hold      not run (func failed first)   +1,084.3 / +10.6 ps
 ============================ ============================= ==============================
 
+The top's hold buffers by stage were 1,992 after the tree, 2,120 after
+global route and detailed route, 2,162 after the ECO and 2,288 after the
+flat round, whose hold repair follows its setup repair (release_1_2 ended
+with 1,836).
+
 Sign-off
 --------
 

@@ -177,7 +177,10 @@ of memory in the first session, so a second top route must never run beside it.
   The latest registers are `u_link3.g_stage[1]`'s skid registers, behind
   the clock wire from `wire5435` at (175.7, 105.3) um to
   `clkbuf_leaf_43_clk` at (229.5, 142.8) um, which the tree stage built and
-  the ECO did not change. Neither rise was traced further. In release_1_2
+  the ECO did not change. The hold buffers came 1,992 from the tree
+  stage, 128 from global route, 42 from the ECO and 126 from the
+  flat-margin round, whose hold repair follows its setup repair. Neither
+  rise was traced further. In release_1_2
   the buffers were led by the stream's data path into the beat buffer's
   write registers (705): the hold check there takes the port reference's
   early arrival against the register's late one, with the derates over
