@@ -187,7 +187,7 @@ Beats leave the beat buffer in order, and the crossbar takes a beat only when
 every channel queue has room for four entries. A run of beats whose elements
 all go to one channel therefore holds the whole block to that partition's
 rate. With ``BATCH.size`` 256, every lane present and the channel changing
-every 2 to 64 beats, the interval is 1,041 to 1,483 cycles. No bound is given
+every 2 to 64 beats, the interval is 1,041 to 1,499 cycles. No bound is given
 for such input.
 
 Stream input
