@@ -9,7 +9,9 @@ LAYER_RC_ENV = $(CORRELATE_ENV) DESIGN=$(PART) LAYER_RC_LEVELS="$(CORRELATE_LEVE
 # Both run on the databases as built and change none of them. Layer RC is
 # judged on the whole engine, the top's nets with every copy of the
 # partition's, and the stage margins on each level. The fitted layer RC goes
-# to the build folder, and layer-rc writes the committed copy.
+# to the build folder, and layer-rc writes the committed copy. Both read each
+# level's final database and extraction: top_signoff.mk, read after the flow
+# files that name those paths, makes them prerequisites.
 correlate:
 	@mkdir -p $(CORRELATE_DIR)
 	@status=0; \
@@ -31,7 +33,8 @@ layer-rc:
 # BAD INPUT
 # With every fitted resistance and capacitance tripled, the layer RC check
 # must fail on wire delay, and the margin check at both stages of each level.
-correlate-faults:
+# It reads the fit that correlate writes, so it runs after correlate.
+correlate-faults: correlate
 	@test -f $(CORRELATE_DIR)/layer_rc.tcl || { echo "no fitted layer RC: run make correlate first"; exit 1; }
 	@mkdir -p $(CORRELATE_DIR)/faults
 	@awk '/^set_layer_rc -layer/ { $$5 *= 3; $$7 *= 3 } /^set_layer_rc -via/ { $$5 *= 3 } /^set_wire_rc/ { $$4 *= 3; $$6 *= 3 } { print }' \

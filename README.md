@@ -232,10 +232,10 @@ Known weaknesses:
   shows that the beat buffer never does both to one row, and the counters
   no longer use such a read (review row V1). The row check and the
   collision data run on the RTL only, where both clock pins take one clock.
-- `make -k signoff` is meant to run serially. Under `-j`, `correlate` can
-  read the finished top before the finish stage has taken the flat-margin
-  round's result, and `correlate-faults` can start before `correlate` has
-  written its fitted values.
+- `make -k signoff` is meant to run serially. `correlate` now waits for
+  both levels' final databases and extractions, and `correlate-faults` for
+  `correlate`, but the other targets of `make signoff` have not been run
+  under `-j`.
 - The route with retries on DRT-1231 is written twice, in the top's
   detailed route stage and in the ECO stage (11 lines). Sharing it would
   change the ECO script, which both levels' ECO stages hash, and so the
