@@ -372,7 +372,7 @@ rest on it and are estimates:
 * The power of the macros and of the block, and with it the drop at both
   levels.
 * The beat buffer relies on the macro holding its read data while its read
-  enable is low. The project's macro model does this, and the kit gives no model of its
+  enable is low. Our macro model does this, and the kit gives no model of its
   own to confirm it.
 
 LVS traces the metal to the pins, because the kit has no device deck.

@@ -3,7 +3,7 @@ Protocol and pipeline models
 
 Two parts of Kerrville-SCX have order as their main job: the path of an
 element from the stream to its write port, and the read-modify-write pipeline
-of the bin counter. Both are checked with Murphi models before their RTL, at the
+of the bin counter. We check both with Murphi models before their RTL, at the
 smallest size at which requests meet on one line, word or bin. The models are
 in ``murphi/`` and are checked exhaustively by Rumur. ``make model`` builds and
 runs them outside CI.
@@ -140,7 +140,7 @@ one run                          3 beats and 4 elements
 A run is bounded by its beats and elements. Every rule except the final idle
 rule moves an element, close or response on, or uses up part of the run, so
 the state graph has no cycle and a state in which no rule is enabled is a
-deadlock. The deadlock check was first written as a Rumur liveness property on
+deadlock. We first wrote the deadlock check as a Rumur liveness property on
 unbounded runs, and its check did not finish within ten minutes even with
 three elements, so the runs were bounded instead. A flush request is allowed
 only while a batch is open, because one that closes nothing adds no

@@ -159,10 +159,10 @@ regfile_64x64  fakeregfile_64x64 (1R1W)  2 a partition bin counters
 ============== ========================= ============= ====================
 
 That is 24 macros. The kit ships only typical-corner Liberty for them, which
-are timed with a 10% derate. Every figure that rests on these views is an
-estimate. Each wrapper's model is the project's own, because the kit's models either OR
+we time with a 10% derate. Every figure that rests on these views is an
+estimate. Each wrapper's model is our own, because the kit's models either OR
 the written data into the word or have other ports than the LEF. Every macro
-read is registered before any logic uses it. Power is taken as 1.5 mW for
+read is registered before any logic uses it. For power we take 1.5 mW for
 each 256x64 macro and 1.0 mW for each 1R1W macro.
 
 Clocks, resets and modes
@@ -301,7 +301,7 @@ channel 2 wires use the M7 tracks between those columns.
 
 The static drop limit of 2.5% per rail is shared between the levels, because
 their drops add: 1.0% inside a partition and 1.5% at the top. For the drop
-analysis takes 1.5 mW for each 256x64 macro and 1.0 mW for each 1R1W macro.
+analysis we take 1.5 mW for each 256x64 macro and 1.0 mW for each 1R1W macro.
 
 Budgets
 -------

@@ -3,9 +3,9 @@ Kerrville-SCX technology set-up
 
 The flow runs on the ASAP7 kit as installed under
 ``$FLOW_HOME/platforms/asap7``. Nothing of the kit is copied into the
-repository or edited. The set-up narrows the cells that the tools may pick
+repository or edited. Our set-up narrows the cells that the tools may pick
 and adds margin to what each stage repairs to. It never changes a cell, a
-layer or a rule, so the kit's Liberty, LEF, RC and rule decks apply to the
+layer or a rule, so the kit's Liberty, LEF, RC and rule decks apply to our
 layouts as they stand. Two further scripts compare the flow's wire estimates
 and stage slack with the extraction of the routed layouts, and write fitted
 layer values.

@@ -1,7 +1,7 @@
 part_correlate_01: layer RC and stage margins of scx_part against extraction
 ============================================================================
 
-This run compares the flow's wire estimates and stage slack with the OpenRCX
+We compared the flow's wire estimates and stage slack with the OpenRCX
 extraction of the routed partition of part_route_01 (``6_final.odb`` and
 ``6_final.spef``), using ``make correlate`` at four threads. No stage was
 rebuilt and no database was written. Every session times the slow corner
@@ -58,7 +58,7 @@ shape of the global routes against the detailed ones (the estimate is 24%
 below to 6% above the extraction between its quartiles), and per-layer
 values cannot remove it. The worst nets are the single-sink SRAM data nets
 of the staging macros (``u_stage_z.macro_data[7]`` is estimated at 2.3 times
-its extracted delay). Their routes were not studied further.
+its extracted delay). We did not study their routes further.
 
 The placement estimate has a single resistance and capacitance for every
 layer. Its resistance is set for the lowest error against the two limits,
@@ -100,7 +100,7 @@ routed       +20.6        n/a              n/a        n/a             n/a
 Both stages pass. Their slack is on average slightly below the routed
 slack, so the mean offset calls for no margin, and the 40 ps and 25 ps
 margins in the technology set-up cover about four times the 95th percentile
-of the spread. They stay as they are.
+of the spread. We have not changed them.
 
 The same check with the fitted RC sourced at both stages (``LAYER_RC``
 set to ``tech/layer_rc.tcl``, figures in ``build/correlate/fitted``) also

@@ -13,7 +13,7 @@ How the nets are counted
 ------------------------
 
 The four partitions are copies of one layout, so a partition net exists four
-times in silicon. Every physical copy counts: the number of copies is read
+times in silicon. We count every physical copy: the number of copies is read
 from the top's database (the instances whose master is ``scx_part``), and a
 partition net enters the selection of the 2,000 longest routed nets once for
 each copy, and the fit with the same weight. Two extra lines give the figure

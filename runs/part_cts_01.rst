@@ -46,7 +46,7 @@ The first complete run missed setup on the write port's two clock gates::
 Two causes add up. A gate is clocked a whole branch ahead of its registers
 (110 ps against a mean of 255 ps at the slow corner), while the input delay
 counts from the mean, so the enable loses that difference of the 400 ps port
-budget. The gate's own registers were also 10 to 13 ps early. The stage now puts a
+budget. The gate's own registers were also 10 to 13 ps early. We now put a
 ``BUFx4`` ahead of every gate whose registers or enable lie on a port path
 and whose registers arrive before the mean. The first version did that only
 for gates more than 10 ps early, which left ``u_port_gate`` (9.9 ps early)

@@ -19,7 +19,7 @@ On the partition of part_route_01 the first round found nothing to do::
 Trial round
 -----------
 
-Because no round had run the repair path, one ran on a scratch copy of
+Because no round had run the repair path, we ran one on a scratch copy of
 the build with the hold margin raised to 20 ps, which made it add 1,948
 ``HB4xp67`` and reroute 3,881 nets. That is far more than a last-violation
 ECO, and it found three faults of the stage.

@@ -39,8 +39,8 @@ failed on it after placement::
 Two causes showed in the strips. The read-data registers of each wrapper
 (64 flops) cluster at the macro's outputs in the same strip, and the global
 placer left cells in the halo, which has no rows, so that legalization pushed
-them into the strip. The floorplan now sizes the strip for the output registers as well
-(2.16 um beside a staging macro, 4.752 um beside a counter macro) and puts a
+them into the strip. We now size the strip for the output registers as well
+(2.16 um beside a staging macro, 4.752 um beside a counter macro) and put a
 full blockage over each halo during global placement. Free room within
 3.24 um of the pins, against five ``HB1xp67`` an input:
 

@@ -58,7 +58,7 @@ From the early sign-off::
     PASS  sdc          20 of 20 items passed, 18 s
     figures: timed_endpoints=19412 exceptions=2 excepted_endpoints=0
 
-The early run used a scratch design file with the partition's RTL files,
+The early run used a design file of our own with the partition's RTL files,
 because the project's ``designs/scx_part.json`` did not exist yet. It noted
 that the design file's flow SDC is not one of the sign-off modes, which is
 intended: the flow's SDC leaves ``scan_en`` free.

@@ -33,8 +33,8 @@ of the 25 ps margin::
     final |       0 |       0 |        0 |      0 |     2 |    +0.0% |    3.433 | ...
     [WARNING RSZ-0062] Unable to repair all setup violations.
 
-Hold stayed above its margin, so no buffer was added. The layer adjustment
-stayed as it was, since nothing in the congestion report called for it.
+Hold stayed above its margin, so no buffer was added. We did not change the
+layer adjustment, since nothing in the congestion report called for it.
 
 Detailed route
 --------------

@@ -1,7 +1,7 @@
 part_signoff_01: first whole sign-off of scx_part
 =================================================
 
-``signoff run signoff/scx_part.toml -j 6`` ran on the routed and filled
+We ran ``signoff run signoff/scx_part.toml -j 6`` on the routed and filled
 partition of part_route_01 (``6_final.odb``, ``6_final.gds`` and the
 synthesized netlist). It reached no verdict of PASS::
 

@@ -5,7 +5,7 @@ After part_signoff_01 the two IR drop items were listed in
 ``signoff/pending``, and the ECO stage gained the fixes of part_eco_01. The
 rebuilt partition came out unchanged from the clock tree on (the ECO round
 was clean again), so the database, GDS and figures are those of
-part_signoff_01. The whole sign-off ran again with ``--record``::
+part_signoff_01. We ran the whole sign-off again with ``--record``::
 
     OPEN  ir           0 of 2 items passed, 381 s
             fail drop/VDD: 1.1839 % (at most 1), 8.29 mV at u_count1.u_macro (55.588, 67.92) [open: ...]

@@ -50,6 +50,6 @@ The partitions' registers arrive 25 to 45 ps before the top's register mean
 of 546 ps, so the write-port budget's 150 ps reserve for that latency is not
 used. The macro pins come 2 to 14 ps after the mean instead of 50 ps before
 it, because the only ungated ancestor early enough is the register tree's
-root, far from the macros. 4,560 endpoints needed hold buffers. They were not
-sorted by kind, so how many are scan inputs between neighbouring flops of
+root, far from the macros. 4,560 endpoints needed hold buffers. We did not
+sort them by kind, so how many are scan inputs between neighbouring flops of
 different branches is not known.

@@ -3,8 +3,8 @@ top_cts_02: hold buffers at the top, by class and at their causes
 
 The top's tree stage of top_cts_01 inserted 5,325 hold buffers for 4,495
 endpoints, and the routed top of top_route_02 held 5,400 (551 um2), about a
-fifth of its cells. Every hold buffer of the routed top was traced forward
-through buffers and inverters to the pins that it feeds, and sorted by
+fifth of its cells. We traced every hold buffer of the routed top forward
+through buffers and inverters to the pins that it feeds and sorted them by
 the first kind of pin reached. The trial runs below start from the placed
 top of top_route_02 (``5_place.odb``) and run the tree stage and global
 route with the changed scripts, at four threads.

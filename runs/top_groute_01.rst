@@ -3,7 +3,7 @@ top_groute_01: channel 2 over u_part1
 
 The trial global routes of top_place_01 overflowed about 20,000 times, all
 inside ``u_part1`` on M2 to M5, and every net named there was one of channel
-2's. The case was cut down to those nets alone: the placed top with every
+2's. We cut the case down to those nets alone: the placed top with every
 other net made special, routed on M2 to M7. It took 14 s and reproduced the
 fault::
 

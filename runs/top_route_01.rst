@@ -31,5 +31,5 @@ from iteration 4 on was on M3. Extracted, the routed top reads::
 
 One endpoint misses setup by 4.0 ps at SS, which the ECO stage repairs.
 
-The first two iterations take most of the time. Where the early
-markers lay was not found, since the router writes their places only when it ends.
+The first two iterations take most of the time. We did not find where the
+early markers lay, since the router writes their places only when it ends.

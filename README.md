@@ -217,7 +217,7 @@ Known weaknesses:
 - The reset check misses 19 of 100 single lost resets, listed by class in
   reset_check_01. The partition-level bench has no traffic burst.
 - The beat buffer relies on the macro holding its read data while its read
-  enable is low. The project's macro model does this. The kit gives no model of its own
+  enable is low. Our macro model does this. The kit gives no model of its own
   to confirm it.
 - Mutant survivors that change no port behaviour allowed by the specification
   are listed in the bench closure record.
