@@ -123,4 +123,7 @@ top_correlate_02  attempt      channel 2's detours and the scan enable budget; t
                                T14 to T18 at global route
 release_1_3       pass         both levels signed off, flat timing passes in both modes,
                                top route finished by two resumed sessions
+top_correlate_03  diagnosis    release_1_3's stage margins by endpoint: the scan enable
+                               tree after global route, flat-round hold buffers after the
+                               tree
 ================= ============ ==========================================================

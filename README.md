@@ -171,7 +171,15 @@ of memory in the first session, so a second top route must never run beside it.
   in order, release_1_3 read 74.1 ps after the tree and 78.6 ps after
   global route on the top as its ECO left it, and 92.6 ps and 79.2 ps
   after the flat-margin round, whose repairs the earlier stages never saw.
-  Which nets set those figures now was not traced.
+  In release_1_3, 286 of the 500 endpoints are scan enable pins (284 of
+  them the crossbar's entry registers) behind a string of `BUFx2` fanout
+  buffers with slews up to 230 ps, and global route reads every one 55 to
+  81 ps worse than routed, so they alone set the global-route figure.
+  After the tree, 38 of the 40 farthest endpoints (up to 207 ps) are
+  link and `part_data` registers whose routed paths gained hold buffers
+  after the tree, 10 of them from the flat-margin round
+  (top_correlate_03). A stronger scan enable tree waits for the next top
+  layout.
 - The top's hold buffers rose to 2,288 (9.7% of its cells) from 1,836 in
   release_1_2, and the top's clock skew at SS to 142.0 ps from 73.2 ps.
   The latest registers are `u_link3.g_stage[1]`'s skid registers, behind
