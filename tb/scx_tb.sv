@@ -402,7 +402,7 @@ module scx_tb;
       end
       if (core_low_edges >= 5 && s_axis_tready === 1'b1)
         fail($sformatf("TREADY high %0d clk edges into the core reset", core_low_edges));
-      if (core_low_edges >= 9)
+      if (core_low_edges >= 7)
         for (int k = 0; k < 4; k++)
           if (awvalid[k] !== 1'b0 || wvalid[k] !== 1'b0 || bready[k] !== 1'b0)
             fail($sformatf("port %0d: AWVALID %b WVALID %b BREADY %b %0d clk edges into the core reset",
@@ -425,10 +425,14 @@ module scx_tb;
         fail($sformatf("TREADY %b at clk edge %0d after rst_n rose", s_axis_tready, core_high_edges));
       if (core_high_edges == 5 && s_axis_tready !== 1'b1)
         fail("TREADY not high at the 5th clk edge after rst_n rose");
-      if (core_high_edges >= 16)
+      if (core_high_edges <= 6)
+        for (int k = 0; k < 4; k++)
+          if (bready[k] !== 1'b0)
+            fail($sformatf("port %0d: BREADY %b at clk edge %0d after rst_n rose", k, bready[k], core_high_edges));
+      if (core_high_edges >= 7)
         for (int k = 0; k < 4; k++)
           if (bready[k] !== 1'b1)
-            fail($sformatf("port %0d: BREADY %b out of reset", k, bready[k]));
+            fail($sformatf("port %0d: BREADY %b at clk edge %0d after rst_n rose", k, bready[k], core_high_edges));
       if (core_high_edges >= 5 && s_axis_tready === 1'bx)
         fail("TREADY unknown out of reset");
 

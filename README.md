@@ -229,9 +229,6 @@ Known weaknesses:
   to confirm it.
 - Mutant survivors that change no port behaviour allowed by the specification
   are listed in the bench closure record.
-- The bench checks AWVALID, WVALID and BREADY low from the 9th `clk` edge
-  into a core reset and BREADY high from the 16th edge after it, later than
-  the 7th edge that the interface specification gives.
 - Sign-off's bench list holds 12 runs, the most its design check allows,
   so the `empty_beats` run is only in the project's bench.
 - The beat buffer macros' write clocks lead their read clocks by about
