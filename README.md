@@ -51,7 +51,7 @@ Release 1.3 carries three repairs against release 1.2:
   registers behind a clock gate untimed.
 
 It also carries the changes for the review of release 1.2 (rows V1 to V7 of
-`doc/design_review.rst`), among them the counters' whole-word bypass, the
+the design review), among them the counters' whole-word bypass, the
 macro collision bench, the top's views checked against flat timing and
 hand-off SDCs that stand without the sign-off installation. The flow
 gained a marker step and resumed sessions in the top's detailed route, and
