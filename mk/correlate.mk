@@ -9,19 +9,33 @@ LAYER_RC_ENV = $(CORRELATE_ENV) DESIGN=$(PART) LAYER_RC_LEVELS="$(CORRELATE_LEVE
 # Both run on the databases as built and change none of them. Layer RC is
 # judged on the whole engine, the top's nets with every copy of the
 # partition's, and the stage margins on each level. The fitted layer RC goes
-# to the build folder, and layer-rc writes the committed copy. Both read each
-# level's final database and extraction: top_signoff.mk, read after the flow
-# files that name those paths, makes them prerequisites.
-correlate:
+# to the build folder, and layer-rc writes the committed copy.
+# The fit and the margin checks run once in each make run, and write their
+# exit codes to a status file. correlate fails on a failed check, and
+# correlate-faults reads the fitted values whether or not the checks passed.
+# top_signoff.mk, read after the flow files that name the final databases,
+# makes those databases prerequisites of the status file.
+$(CORRELATE_DIR)/status: FORCE
 	@mkdir -p $(CORRELATE_DIR)
+	@rm -f $@ $(CORRELATE_DIR)/layer_rc.tcl
 	@status=0; \
-	$(LAYER_RC_ENV) $(OPENROAD) tech/fit_layer_rc.tcl > $(CORRELATE_DIR)/fit_layer_rc.log 2>&1 || status=1; \
+	$(LAYER_RC_ENV) $(OPENROAD) tech/fit_layer_rc.tcl > $(CORRELATE_DIR)/fit_layer_rc.log 2>&1 || status=$$?; \
+	echo "fit_layer_rc $$status" > $@.new; \
+	for level in $(CORRELATE_LEVELS); do \
+		status=0; \
+		$(CORRELATE_ENV) DESIGN=$${level%%:*} COMMON=$${level##*:} tclsh tech/correlate_margins.tcl \
+			> $(CORRELATE_DIR)/correlate_margins_$${level%%:*}.log 2>&1 || status=$$?; \
+		echo "correlate_margins_$${level%%:*} $$status" >> $@.new; \
+	done; \
+	mv $@.new $@
+
+correlate: $(CORRELATE_DIR)/status
+	@status=0; \
 	grep "^layer_rc " $(CORRELATE_DIR)/fit_layer_rc.log || { tail -n 10 $(CORRELATE_DIR)/fit_layer_rc.log; status=1; }; \
 	for level in $(CORRELATE_LEVELS); do \
-		$(CORRELATE_ENV) DESIGN=$${level%%:*} COMMON=$${level##*:} tclsh tech/correlate_margins.tcl \
-			> $(CORRELATE_DIR)/correlate_margins_$${level%%:*}.log 2>&1 || status=1; \
 		grep "^margins " $(CORRELATE_DIR)/correlate_margins_$${level%%:*}.log || { tail -n 10 $(CORRELATE_DIR)/correlate_margins_$${level%%:*}.log; status=1; }; \
 	done; \
+	while read -r check code; do [ "$$code" = 0 ] || { echo "$$check exited with $$code"; status=1; }; done < $<; \
 	exit $$status
 
 layer-rc:
@@ -33,8 +47,7 @@ layer-rc:
 # BAD INPUT
 # With every fitted resistance and capacitance tripled, the layer RC check
 # must fail on wire delay, and the margin check at both stages of each level.
-# It reads the fit that correlate writes, so it runs after correlate.
-correlate-faults: correlate
+correlate-faults: $(CORRELATE_DIR)/status
 	@test -f $(CORRELATE_DIR)/layer_rc.tcl || { echo "no fitted layer RC: run make correlate first"; exit 1; }
 	@mkdir -p $(CORRELATE_DIR)/faults
 	@awk '/^set_layer_rc -layer/ { $$5 *= 3; $$7 *= 3 } /^set_layer_rc -via/ { $$5 *= 3 } /^set_wire_rc/ { $$4 *= 3; $$6 *= 3 } { print }' \

@@ -12,7 +12,7 @@ SIGNOFF_FLAGS ?=
 signoff: signoff-part signoff-top top-views check-views check-flat check-layout check-scan-final check-reset check-scan correlate correlate-faults handoff
 
 # The correlation reads both levels' final databases and extractions.
-correlate layer-rc: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.spef
+$(CORRELATE_DIR)/status layer-rc: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.spef
 
 signoff-part: $(PART_DIR)/6_final.gds $(PART_VIEWS)
 	signoff run signoff/scx_part.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS)
