@@ -126,4 +126,6 @@ release_1_3       pass         both levels signed off, flat timing passes in bot
 top_correlate_03  diagnosis    release_1_3's stage margins by endpoint: the scan enable
                                tree after global route, flat-round hold buffers after the
                                tree
+release_1_4       pass         release_1_3's inputs, top routed and finished by make alone
+                               (two automatic resumes); both levels signed off
 ================= ============ ==========================================================

@@ -8,7 +8,7 @@ and issued on four 512-bit AXI4 write ports. Configuration, counters and an
 interrupt sit behind APB in a 100 MHz clock domain. The block is four copies of
 the hardened partition `scx_part` under the top `scx_top`, with 24 SRAM macros.
 
-![Routed scx_top of release_1_3: the four partitions and the four beat buffer macros outlined](runs/scx_top_layout.png)
+![Routed scx_top of release_1_4: the four partitions and the four beat buffer macros outlined](runs/scx_top_layout.png)
 
 The RTL is frozen at commit `840860a`. Two changes were made after freeze.
 At `4031d76` the counters write whole words and their bypass matches on
@@ -20,21 +20,25 @@ at 53.2% starting utilization). The top's outline is an L in a 366.768 x 203.760
 the notch from (238.356, 112.068) um to the north-east corner, and a die area
 of 62,958 um2.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit `77451ea`, built as release_1_3. Both levels up to
-the top's global route were built from an empty build folder. The top's
-detailed route was finished by two resumed sessions of its stage, which the
-make rule now runs on its own, and one more ECO round follows the top's ECO
-to give flat timing its margin (run record release_1_3). `make -k signoff
-SIGNOFF_FLAGS=--record` then signed off both levels: `scx_part` SIGNOFF PASS
-with 28 checks and `scx_top` with 29. The release runs, `signoff run
-signoff/NAME.toml --release`, each in a folder of its own, end SIGNOFF
-PASS with 29 checks for `scx_part` and 30 for `scx_top`. Every figure
-below comes from that build unless another run is named. Later commits
-change only documents and run records.
+Release 1.4 is built as release_1_4. Its flow, constraints, RTL and
+technology set-up are those of release 1.3 (commit `77451ea`), and its top
+was routed and finished by `make top-final` alone: the detailed route
+stage resumed twice on its own after its first session left one marker,
+and the ECO, the flat-margin round and the finish followed (run record
+release_1_4). The partition and the top's stages up to global route are
+release_1_3's, built from an empty build folder. Sign-off with
+`--record` passes both levels: `scx_part` SIGNOFF PASS with 28 checks and
+`scx_top` with 29. The release runs, `signoff run signoff/NAME.toml
+--release`, each in a folder of its own, end SIGNOFF PASS with 29 checks
+for `scx_part` and 30 for `scx_top`. Every figure below comes from that
+build unless another run is named. Against release 1.3 the checkout also
+checks the reset edges of the write ports at the interface
+specification's 7th `clk` edge in the bench, and runs the correlation's
+fault cases after its expected misses.
 
-Release 1.3 carries three repairs against release 1.2:
+Release 1.3 brought three repairs against release 1.2, which release 1.4 keeps:
 
 - The stream port drops a beat that holds neither a present element nor
   TLAST once its format errors are counted, so such a beat never raises
@@ -117,40 +121,40 @@ repeat its checks.
 Every stage writes its database under `build/` and reruns only when the
 content of one of its inputs changes. In release_1_3, from an empty build
 folder, the partition took 61 minutes to its views. The top took 4 minutes
-to place, 5 for its tree and 5 for global route. Its detailed route took
-1 h 37 min to its 64th iteration in the first session at twelve threads,
-then 22 and 8 minutes in the two resumed sessions, its ECO 40 minutes and
-the flat-margin round 15 minutes. The top's detailed route peaked at 37 GB
-of memory in the first session, so a second top route must never run beside it.
+to place, 5 for its tree and 5 for global route. In release_1_4, at twelve
+threads, the top's detailed route stage took 2 h 26 min with its two
+resumed sessions, its ECO 25 minutes, the flat-margin round 10 minutes and
+the finish 2 minutes. The top's detailed route peaked at 37 GB of memory
+in its first session, so a second top route must never run beside it.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release_1_3 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release_1_3 |
-| partition cells | about 22,000 (at most 44,000) | 12,597 synthesized, 15,347 placed | release_1_3 |
-| top's own cells | about 16,000 (at most 32,000) | 17,465 synthesized, 23,700 placed | release_1_3 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release_1_4 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release_1_4 |
+| partition cells | about 22,000 (at most 44,000) | 12,597 synthesized, 15,347 placed | release_1_4 |
+| top's own cells | about 16,000 (at most 32,000) | 17,465 synthesized, 23,706 placed | release_1_4 |
 | batch interval | at most 1,000 cycles | 865 (`FIGURE batch_cycles`) | bench `workload` |
-| partition setup / hold, func | at least 0 | +27.4 ps SS / +13.0 ps FF | release_1_3 |
-| top setup / hold, func and shift | at least 0 | setup +39.3 ps SS, hold +10.6 ps FF (shift: setup +1,084.3 ps, hold +10.6 ps) | release_1_3 |
-| DRC, LVS, routing | clean | no DRC marker beyond a stock block's at either level; LVS traces the metal to the pins (the kit has no device deck); 0 router markers | release_1_3 |
-| partition IR drop | 1.0% | 0.48% (estimate) | release_1_3 |
-| top IR drop | 1.5% | 1.03% (estimate) | release_1_3 |
-| outline | 9,951 um2 partition, 74,733 um2 top box | 9,950.8 and 74,733 um2 | release_1_3 |
-| partition clock tree, SS | port registers within 30 ps of the mean | latency 206.6 to 268.7 ps, skew 62.1 ps, port registers within 28.0 ps | release_1_3, `tests/check_layout.tcl` |
-| top clock tree, SS | port registers within 30 ps of the mean | latency 530.8 to 672.7 ps, skew 142.0 ps, port registers within 27.1 ps | release_1_3, `tests/check_layout.tcl` |
-| top hold buffers | well under a tenth of the top's cells | 2,288 of 23,700 cells (9.7%), from 1,836 in release_1_2 | release_1_3 |
-| SLVT share | at most 32% of cells | 0.3% partition, 0.0% top | release_1_3 |
-| listed cells and clock cells | none off the lists | 0 failures at both levels | release_1_3 |
-| flat timing across the levels | at least 0 | func: setup at SS +12.3 ps (write port, `m2_axi_awready` into `u_part2`'s clock gate enable), hold at FF +10.6 ps (top, `part_data[78]_reg`); shift: setup +1,084.3 ps, hold +10.6 ps, with every register clocked and every endpoint constrained | release_1_3, `tests/flat_timing.sh` |
-| scan shift, final layouts | every chain | 20 top chains (3,454 shifts) and 4 partition chains, no mismatch | release_1_3 |
+| partition setup / hold, func | at least 0 | +27.4 ps SS / +13.0 ps FF | release_1_4 |
+| top setup / hold, func and shift | at least 0 | setup +39.2 ps SS, hold +11.4 ps FF (shift: setup +1,084.3 ps, hold +11.4 ps) | release_1_4 |
+| DRC, LVS, routing | clean | no DRC marker beyond a stock block's at either level; LVS traces the metal to the pins (the kit has no device deck); 0 router markers | release_1_4 |
+| partition IR drop | 1.0% | 0.48% (estimate) | release_1_4 |
+| top IR drop | 1.5% | 1.03% (estimate) | release_1_4 |
+| outline | 9,951 um2 partition, 74,733 um2 top box | 9,950.8 and 74,733 um2 | release_1_4 |
+| partition clock tree, SS | port registers within 30 ps of the mean | latency 206.6 to 268.7 ps, skew 62.1 ps, port registers within 28.0 ps | release_1_4, `tests/check_layout.tcl` |
+| top clock tree, SS | port registers within 30 ps of the mean | latency 530.8 to 672.8 ps, skew 142.1 ps, port registers within 27.1 ps | release_1_4, `tests/check_layout.tcl` |
+| top hold buffers | well under a tenth of the top's cells | 2,294 of 23,706 cells (9.7%), from 1,836 in release_1_2 | release_1_4 |
+| SLVT share | at most 32% of cells | 0.3% partition, 0.0% top | release_1_4 |
+| listed cells and clock cells | none off the lists | 0 failures at both levels | release_1_4 |
+| flat timing across the levels | at least 0 | func: setup at SS +14.1 ps (write port, `m2_axi_awready` into `u_part2`'s clock gate enable), hold at FF +11.4 ps (top, `part_data[78]_reg`); shift: setup +1,084.3 ps, hold +11.4 ps, with every register clocked and every endpoint constrained | release_1_4, `tests/flat_timing.sh` |
+| scan shift, final layouts | every chain | 20 top chains (3,454 shifts) and 4 partition chains, no mismatch | release_1_4 |
 | reset check | catches planted lost resets | 81 of 100 (72 before) | reset_check_01 |
 | coverage, lines / branches | 90% / 90% | top 99.6% / 98.3%, partition 100% / 98.3% | bench closure runs |
 | mutants, all / control | 26 of 30 / 14 of 20 | partition 27 / 18, top 28 / 16 | bench closure runs |
-| layer RC (requirement 7) | 10% median, 20% p95 | latest 14.5% / 44.8% on the whole engine (miss); best of record 12.8% median (part_correlate_04) and 40.9% p95 (release_1_1) | release_1_3 |
-| stage margins (requirement 8) | 40 ps after CTS, 25 ps after GR | partition 10.3 / 6.2 ps; top latest 92.6 / 79.2 ps (miss), best of record 45.5 ps after CTS (release_1_0) and 74.9 ps after GR (top_correlate_01) | release_1_3 |
-| top power | none set | 133.5 mW (estimate) | release_1_3 |
+| layer RC (requirement 7) | 10% median, 20% p95 | latest 14.4% / 44.8% on the whole engine (miss); best of record 12.8% median (part_correlate_04) and 40.9% p95 (release_1_1) | release_1_4 |
+| stage margins (requirement 8) | 40 ps after CTS, 25 ps after GR | partition 10.3 / 6.2 ps; top latest 91.0 / 82.8 ps (miss), best of record 45.5 ps after CTS (release_1_0) and 74.9 ps after GR (top_correlate_01) | release_1_4 |
+| top power | none set | 133.5 mW (estimate) | release_1_4 |
 
 ## Open items
 
@@ -179,15 +183,17 @@ of memory in the first session, so a second top route must never run beside it.
   link and `part_data` registers whose routed paths gained hold buffers
   after the tree, 10 of them from the flat-margin round
   (top_correlate_03). A stronger scan enable tree waits for the next top
-  layout.
-- The top's hold buffers rose to 2,288 (9.7% of its cells) from 1,836 in
-  release_1_2, and the top's clock skew at SS to 142.0 ps from 73.2 ps.
+  layout. Release_1_4, routed again from the same global route, reads
+  91.0 ps and 82.8 ps.
+- The top's hold buffers rose to 2,294 (9.7% of its cells, release_1_4)
+  from 1,836 in release_1_2, and the top's clock skew at SS to 142.1 ps
+  from 73.2 ps.
   The latest registers are `u_link3.g_stage[1]`'s skid registers, behind
   the clock wire from `wire5435` at (175.7, 105.3) um to
   `clkbuf_leaf_43_clk` at (229.5, 142.8) um, which the tree stage built and
-  the ECO did not change. The hold buffers came 1,992 from the tree
-  stage, 128 from global route, 42 from the ECO and 126 from the
-  flat-margin round, whose hold repair follows its setup repair. Neither
+  the ECO did not change. In release_1_3 the hold buffers came 1,992
+  from the tree stage, 128 from global route, 42 from the ECO and 126
+  from the flat-margin round, whose hold repair follows its setup repair. Neither
   rise was traced further. In release_1_2
   the buffers were led by the stream's data path into the beat buffer's
   write registers (705): the hold check there takes the port reference's
@@ -195,9 +201,9 @@ of memory in the first session, so a second top route must never run beside it.
   the whole tree and no credit for the common path (top_cts_04). Clocking those registers earlier would
   move the macros' write clocks with them. T13 of top_cts_04 saved 54
   buffers that way and was not taken.
-- Flat timing's smallest margins are +12.3 ps of setup from
-  `m2_axi_awready` into `u_part2` and +10.6 ps of hold at the top's
-  `part_data[78]_reg` (release_1_3). They rest on the top's flat-margin
+- Flat timing's smallest margins are +14.1 ps of setup from
+  `m2_axi_awready` into `u_part2` and +11.4 ps of hold at the top's
+  `part_data[78]_reg` (release_1_4). They rest on the top's flat-margin
   ECO round, whose extra budgets (30 ps on the partitions' scan outputs,
   40 ps on the write-port inputs) were set from release_1_3's own gaps
   between the partition's views and flat timing: 21.6 ps at `scan_out[19]`
@@ -209,16 +215,19 @@ of memory in the first session, so a second top route must never run beside it.
   partition's views and flat timing (top_flat_02). With 20 ps of hold in
   place of 40 ps, global route took 32 fewer cells and lost 11.3 ps of
   setup (T9 of top_cts_04), so it stays.
-- The top's detailed route of release_1_3 was finished by two resumed
-  sessions of its stage, started by hand, after its first session left one
-  marker. The make rule now resumes on its own, and the marker step moves
-  a marker net's driver from under a grid column, but neither has run in
-  one `make` from an empty build folder, and the driver rule has not yet
-  met a marker.
-- The top's flow reads -1.5 ps of hold at FF from `m1_axi_wready` into
-  `u_part1`, under the flow SDC's 40 ps of extra hold uncertainty at the
-  partitions' clock pins. Three ECO rounds left it (RSZ-0064). Sign-off
-  reads +10.6 ps of hold for the top and flat timing +10.6 ps.
+- The top's detailed route needs resumed sessions of its stage. In
+  release_1_4 the make rule's two resumes finished it on their own after
+  the first session left one marker, and the driver rule moved a marker
+  net's driver in the first session and in the first resume. That build
+  started from release_1_3's global route, so one `make` from an empty
+  build folder through the top's finish has still not run in one go. Why
+  a new session reads no marker where the previous one failed was not
+  found.
+- The top's flow reads -1.3 ps of hold at FF from `m1_axi_wready` into
+  `u_part1` (release_1_4), under the flow SDC's 40 ps of extra hold
+  uncertainty at the partitions' clock pins. Three ECO rounds left it
+  (RSZ-0064). Sign-off reads +11.4 ps of hold for the top and flat timing
+  +11.4 ps.
 
 Known weaknesses:
 
@@ -237,14 +246,15 @@ Known weaknesses:
   shows that the beat buffer never does both to one row, and the counters
   no longer use such a read (review row V1). The row check and the
   collision data run on the RTL only, where both clock pins take one clock.
-- `make -k signoff` is meant to run serially. `correlate` now waits for
-  both levels' final databases and extractions, and `correlate-faults` for
-  `correlate`, but the other targets of `make signoff` have not been run
+- `make -k signoff` is meant to run serially. The correlation's fit now
+  waits for both levels' final databases and extractions, and `correlate`
+  and `correlate-faults` wait for the fit (both ran so under `-j2` in
+  release_1_4), but the other targets of `make signoff` have not been run
   under `-j`.
 - The route with retries on DRT-1231 is written twice, in the top's
   detailed route stage and in the ECO stage (11 lines). Sharing it would
   change the ECO script, which both levels' ECO stages hash, and so the
-  layouts of release 1.3, so it waits for the next layout.
+  layout of release 1.4, so it waits for the next layout.
 - The top's global route takes the partition master as a plain cell while the
   router builds its grid, because the router blocks every layer over a
   hardened block (top_groute_01). A later router that changes this behaviour
