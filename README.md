@@ -22,7 +22,7 @@ of 62,958 um2.
 
 ## Release 1.4
 
-Release 1.4 is built as release_1_4. Its flow, constraints, RTL and
+Release 1.4 is commit `89fee7e`, built as release_1_4. Its flow, constraints, RTL and
 technology set-up are those of release 1.3 (commit `77451ea`), and its top
 was routed and finished by `make top-final` alone: the detailed route
 stage resumed twice on its own after its first session left one marker,
