@@ -137,6 +137,7 @@ part_correlate_04 whole engine, coupling at own node 14.3% / 49.7%  12.8% / 41.4
 part_correlate_06 whole engine, release_1_1          14.8% / 48.0%  13.6% / 40.9%
 release_1_2       whole engine, release_1_2          14.9% / 49.4%  14.5% / 41.5%
 release_1_3       whole engine, release_1_3          14.5% / 51.1%  14.5% / 44.8%
+release_1_4       whole engine, release_1_4          14.5% / 51.2%  14.4% / 44.8%
 ================= ================================== ============== ===============
 
 The release build's own figures are in the release record.
@@ -182,6 +183,8 @@ part_correlate_06 scx_part   12.3 / +5.2 ps            9.2 / +3.3 ps
 part_correlate_06 scx_top    162.2 / +38.6 ps          91.9 / -18.2 ps
 release_1_3       scx_part   10.3 / +1.4 ps            6.2 / -0.4 ps
 release_1_3       scx_top    92.6 / -8.6 ps            79.2 / -36.7 ps
+release_1_4       scx_part   10.3 / +1.4 ps            6.2 / -0.4 ps
+release_1_4       scx_top    91.0 / -10.3 ps           82.8 / -38.1 ps
 ================= ========== ========================= ===========================
 
 The partition passes, and the top fails both stages. Reading every session
