@@ -8,11 +8,14 @@ the interface specification. These notes cover what the buffer chip around
 the block must provide and what the block hands over.
 
 Each figure names the run that made it. Unless another run is named, they
-come from the release build, release_1_3, which built both levels from an
-empty build folder. Its top's detailed route was finished by two resumed
-sessions of that stage, and one more ECO round, a flat-margin round,
-followed the top's ECO. Both levels passed sign-off. Figures that rest on
-the SRAM macros' typical-only views are estimates.
+come from release_1_3, which built both levels from an empty build folder.
+Its top's detailed route was finished by two resumed sessions of that
+stage, and one more ECO round, a flat-margin round, followed the top's ECO.
+Both levels passed sign-off. The release build, release_1_4, has the same
+inputs and partition, with the top routed again from release_1_3's global
+route by make alone. Its sign-off, timing, power and drop figures are in
+the README and its run record. Figures that rest on the SRAM macros'
+typical-only views are estimates.
 
 Ports and budgets
 -----------------
